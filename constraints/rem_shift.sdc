@@ -1,0 +1,59 @@
+# Pitchstone-REM scan shift mode: both clocks at 10 ns. Times in ps, loads in fF.
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test mode on: clock gates open, reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan shift on: every flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set clock_ports [get_ports {clk reg_clk}]
+set data_inputs [remove_from_collection [all_inputs] $clock_ports]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
+set_load 10 [all_outputs]
+
+# derates: 5% on cells and nets, 10% on the macros, which have a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Every port gets 4 ns of its 10 ns clock each way. Chain 16 and the register
+# port belong to reg_clk, the rest to clk.
+set core_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+set reg_side_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16]}]
+set reg_side_out [get_ports {reg_ack reg_rdata[*] scan_out[16]}]
+set core_in [remove_from_collection $data_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16] rst_n reg_rst_n test_mode scan_en}]]
+set core_out [remove_from_collection [all_outputs] $reg_side_out]
+set_input_delay {*}$core_outside -max 4000 $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max 4000 $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+set_input_delay {*}$reg_outside -max 4000 $reg_side_in
+set_input_delay {*}$reg_outside -min 0 $reg_side_in
+set_output_delay {*}$reg_outside -max 4000 $reg_side_out
+set_output_delay {*}$reg_outside -min 0 $reg_side_out
+
+# In test mode the resets reach the logic through the bypass; they are held
+# during shift, so they get the same 4 ns budget against their own clock.
+set_input_delay {*}$core_outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$reg_outside -max 4000 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+
+# The two clocks are unrelated in shift too; chains never cross between them,
+# but the register handshake's synchronizers do. Bound those to one core period.
+set_max_delay 904 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

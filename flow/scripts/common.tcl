@@ -1,0 +1,42 @@
+# Technology, libraries and parasitic estimates shared by the OpenROAD stages
+source $::env(TECH_TCL)
+set_thread_count $::env(NUM_THREADS)
+
+# The kit's Liberty has timing groups on output pins (tie cells), which OpenSTA
+# ignores with a warning each.
+suppress_message STA 1212
+
+# Placement stages time the slow corner only. Hold and the fast corner start at
+# the clock tree.
+foreach lib $libs_ss {
+    read_liberty $lib
+}
+
+proc read_design_db {path} {
+    read_db $path
+    read_constraints
+}
+
+proc read_constraints {} {
+    # Scan enable and test mode stay free, so that repair also sees the shift paths.
+    set ::env(REM_FREE_SCAN) 1
+    read_sdc $::env(SDC_FILE)
+
+    source $::layer_rc
+    # The platform gives M8 and M9 no resistance, which stops IR analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+    set_wire_rc -clock -layer M5
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc write_stage {name} {
+    write_db $::env(OUT_DIR)/$name.odb
+}
