@@ -482,9 +482,10 @@ that the group takes from s (0 to 4). ``symbol_end`` marks the last group of lay
 beat.
 
 Stream words. ``stream_fifo`` pulses ``word_ready`` once for each beat whose four
-REs have become readable at its head. The resolver adds four REs to its count of
-stream s for each pulse and may issue a group that uses them from the next cycle
-on. At ``symbol_end`` the resolver drops the rest of a partly used beat from its
+REs will be readable at its head from the next cycle on. The resolver adds four REs
+to its count of stream s for each pulse, and the decision it registers in that
+same cycle may already use them, because the decision reaches the FIFO head one
+cycle later. At ``symbol_end`` the resolver drops the rest of a partly used beat from its
 count in the same way as the FIFO. ``credit_return`` pulses once for each beat that
 leaves the FIFO's storage, and 128 times, one a cycle, after reset.
 

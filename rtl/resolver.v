@@ -246,7 +246,9 @@ module resolver (
             wire       four_lanes  = &lanes;
 
             wire [4:0] count     = available[5*s +: 5];
-            wire       has_four  = |count[4:2];
+            // A word_ready pulse now means four more REs by the time this
+            // decision reaches the FIFO head, which covers any demand.
+            wire       has_four  = word_ready[s] | (|count[4:2]);
             wire       has_three = has_four | (count[1] & count[0]);
             wire       has_two   = has_four | count[1];
             wire       has_one   = has_four | count[1] | count[0];
@@ -393,7 +395,7 @@ module resolver (
         end
     endgenerate
 
-    // RE counts; a word is usable from the cycle after its word_ready pulse.
+    // RE counts; a word counts from its word_ready pulse on.
     // The count after a group is picked from the five possible demands so
     // that no subtraction waits for the winner select.
     generate
