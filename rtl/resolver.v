@@ -315,13 +315,16 @@ module resolver (
     end
 
     // output credits
+    wire [3:0] credits_hold = out_credit ? credits + 4'd1 : credits;
+    wire [3:0] credits_step = out_credit ? credits : credits - 4'd1;
+
     always @(posedge clk) begin
         if (!rst_n)
             credits <= 4'd8;
-        else if (out_credit & ~issue)
-            credits <= credits + 4'd1;
-        else if (issue & ~out_credit)
-            credits <= credits - 4'd1;
+        else if (issue)
+            credits <= credits_step;
+        else
+            credits <= credits_hold;
     end
 
     // slot state
