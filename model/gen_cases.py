@@ -355,9 +355,38 @@ def case_overlap_same_stream(rng, dpl):
             entry(3100, 100, FULL, 1, layer, 2),
         ]
 
+    # Seven descriptors start in one group, so the seventh is admitted into
+    # slot 6 while the sweep waits for it, and it wins its first group.
+    def crowded(layer):
+        entries = []
+        for burst in range(3):
+            base = 4 * (40 + 260 * burst + 7 * layer)
+            entries += [entry(base + index % 2, 24 + 8 * index,
+                              [FULL, 0x555, 0xAAA][index % 3], index, layer,
+                              index % 6)
+                        for index in range(6)]
+            entries.append(entry(base + 1, 12, FULL, 6 + layer % 2, layer, 7))
+        return entries
+
+    # Two band-wide descriptors hold slots 0 and 1, so each short one lands in
+    # slot 2. The bench throttles re_ready in this symbol, so they are admitted
+    # a group ahead and wait there, and their start lanes alternate.
+    def offsets(layer):
+        step = 4 * (SUBCARRIERS // 4 // (dpl - 1))
+        entries = [entry(0, SUBCARRIERS, FULL, 0, layer, 1),
+                   entry(0, SUBCARRIERS, FULL, 1, layer, 0)]
+        entries += [entry(step * index + (3 if (index + layer) % 2 else 0), 6,
+                          FULL, 2 + index % 6, layer, 5)
+                    for index in range(1, dpl - 1)]
+        return entries
+
     # layer 1 repeats layer 0 in reverse arrival order
     entries = ties(0) + list(reversed(ties(1)))
-    return [build(symbol_words(0, entries), rng, dpl)[0]]
+    entries += [item for layer in range(2, LAYERS) for item in crowded(layer)]
+    words = symbol_words(0, entries)
+    words += symbol_words(1, [item for layer in range(LAYERS)
+                              for item in offsets(layer)])
+    return [build(words, rng, dpl)[0]]
 
 
 CASES = {

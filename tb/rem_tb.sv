@@ -176,6 +176,7 @@ module rem_tb;
     reg     rogue_fill = 1'b0;
     reg     rogue_request = 1'b0;
     reg     ready_random = 1'b0;
+    reg     ready_throttle = 1'b0;
     reg     checker_on = 1'b0;
     reg     prefix_only = 1'b0;
     reg     measure_layers = 1'b0;
@@ -280,10 +281,15 @@ module rem_tb;
     // precoder model: bursts of ready, single-cycle drops and long lows
     integer ready_run = 0;
     reg     ready_level = 1'b1;
+    integer throttle_phase = 0;
 
     always @(posedge clk) begin : precoder
         integer pick;
-        if (!ready_random) begin
+        if (ready_throttle && check_index >= SYMBOL_BEATS) begin
+            // one beat in three from the second symbol on, so the sweep stalls between groups
+            throttle_phase = (throttle_phase + 1) % 3;
+            re_ready <= (throttle_phase == 0);
+        end else if (!ready_random) begin
             re_ready <= 1'b1;
         end else begin
             if (ready_run == 0) begin
@@ -850,6 +856,27 @@ module rem_tb;
                                          value, offset - 10.0));
             end
         end
+
+        // A write that waits for the core is dropped when reg_rst_n clears the core half of the
+        // handshake, two to three clk cycles after the pin, before rst_n ends. The port reset itself
+        // drops the request only some 20 ns later, so a late write would land in the meantime.
+        assert_core_reset();
+        #(15.0);
+        fork
+            reg_access(1'b1, ADDR_SCRATCH, 32'h7E57_0DD5, rdata, done);
+            begin
+                #(60.0);
+                reg_rst_n = 1'b0;
+                #(8.0);
+                release_core(-2);
+                #(45.0);
+                reg_rst_n = 1'b1;
+            end
+        join
+        if (done)
+            bench_fail("register write acknowledged while rst_n and then reg_rst_n were held");
+        reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after a waiting write cut by reg_rst_n");
+
         reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after the core resets");
         reg_expect(ADDR_SYMBOLS, 32'h0, 32'hFFFF_FFFF, "SYMBOL_COUNT after the core resets");
     endtask
@@ -941,7 +968,7 @@ module rem_tb;
                 check_span = 1'b1;
             end
             "empty_layers": ready_random = 1'b1;
-            "overlap_same_stream": ;
+            "overlap_same_stream": ready_throttle = 1'b1;
             default: bench_fail($sformatf("unknown test %0s", test_name));
         endcase
         $display("run %0s, clk period %0.3f ns", test_name, clk_period);
