@@ -17,10 +17,7 @@ if {![info exists ::env(REM_FREE_SCAN)] || $::env(REM_FREE_SCAN) != 1} {
 }
 
 # drivers and loads
-set clock_ports [get_ports {clk reg_clk}]
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # derates: 5% on cells and nets, 10% on the macros, which have a typical view only
@@ -73,8 +70,10 @@ set_input_delay {*}$reg_outside -max 450 [get_ports {scan_in[16]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$reg_outside -max 450 [get_ports {scan_out[16]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[16]}]
+# In the flow the test inputs are free; they change only between test phases,
+# so they get the whole period and placement only buffers their fanout.
 if {[info exists ::env(REM_FREE_SCAN)] && $::env(REM_FREE_SCAN) == 1} {
-    set_input_delay {*}$core_outside -max 450 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 }
 

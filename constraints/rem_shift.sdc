@@ -13,10 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set clock_ports [get_ports {clk reg_clk}]
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # derates: 5% on cells and nets, 10% on the macros, which have a typical view only
@@ -33,8 +30,8 @@ set core_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
 set reg_side_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16]}]
 set reg_side_out [get_ports {reg_ack reg_rdata[*] scan_out[16]}]
-set core_in [remove_from_collection $data_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[16] rst_n reg_rst_n test_mode scan_en}]]
-set core_out [remove_from_collection [all_outputs] $reg_side_out]
+set core_in [get_ports {desc_valid desc_data[*] strm_valid strm_tag[*] strm_data[*] re_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_out [get_ports {desc_ready strm_credit[*] re_valid re_data[*] re_layer[*] re_symbol[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core_outside -max 4000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 4000 $core_out

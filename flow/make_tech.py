@@ -213,13 +213,9 @@ def main():
 
     # Synthesis library: RVT and LVT at SS without the don't-use cells. ICGx1 stays
     # because the clock_gate wrapper instantiates it.
-    for corner in ("SS",):
-        parts = []
-        for vt in ("RVT", "LVT"):
-            part = os.path.join(lib_out, f"synth_{vt.lower()}_{corner.lower()}.lib")
-            strip_cells(merged[(vt, corner)], part,
-                        lambda name: name.startswith("ICGx1_") or not glob_match(dont_use_synth, name))
-            parts.append(part)
+    for vt in ("RVT", "LVT"):
+        strip_cells(merged[(vt, "SS")], os.path.join(lib_out, f"synth_{vt.lower()}_ss.lib"),
+                    lambda name: name.startswith("ICGx1_") or not glob_match(dont_use_synth, name))
 
     cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in VT_TAGS.values()]
     lef_cells = set()

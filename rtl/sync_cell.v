@@ -1,18 +1,24 @@
-// Two-flop synchronizer; the first stage feeds only the second.
+// Two-flop synchronizer built from kit flops. Each flop has only an inverted
+// output, so the pair is wired QN to D: the first stage feeds the second and
+// nothing else, and the two inversions cancel.
 module sync_cell (
     input  clk,
     input  d,
     output q
 );
 
-    reg stage1;
-    reg stage2;
+    wire stage1_n;
 
-    always @(posedge clk) begin
-        stage1 <= d;
-        stage2 <= stage1;
-    end
+    DFFHQNx1_ASAP7_75t_L u_stage1 (
+        .CLK (clk),
+        .D   (d),
+        .QN  (stage1_n)
+    );
 
-    assign q = stage2;
+    DFFHQNx1_ASAP7_75t_L u_stage2 (
+        .CLK (clk),
+        .D   (stage1_n),
+        .QN  (q)
+    );
 
 endmodule

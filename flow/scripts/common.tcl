@@ -23,9 +23,10 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
 
     source $::layer_rc
-    # The platform gives M8 and M9 no resistance, which stops IR analysis.
-    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+    # The platform gives M8 and M9 no resistance, which stops IR analysis. The
+    # values are the extraction rules' own.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer M5
 }
 

@@ -40,7 +40,7 @@ set core [$block getCoreArea]
 set keepout_area 0.0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set keepout_area [expr {$keepout_area + [microns [$box dx]] * [microns [$box dy]]}]
+    set keepout_area [expr {$keepout_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $keepout_area}]
 

@@ -125,7 +125,7 @@ set pair_pitch [expr {floor(($core_x1 - $band_x0) / 4 / $site_width) * $site_wid
 set channel [expr {$pair_pitch - 2 * $fifo_w}]
 set band_x0 [expr {$core_x1 - 4 * $pair_pitch}]
 set north_y [snap_y [expr {$core_y1 - $fifo_h}]]
-puts "FIFO pairs: pitch $pair_pitch um, pin channel $channel um"
+puts [format "FIFO pairs: pitch %.3f um, pin channel %.3f um" $pair_pitch $channel]
 for {set stream 0} {$stream < 8} {incr stream} {
     set x [expr {$band_x0 + ($stream % 4) * $pair_pitch}]
     set y [expr {$stream < 4 ? $north_y : $core_y0}]

@@ -179,7 +179,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set clock [expr {$chain < $clk_chains ? "clk" : "reg_clk"}]
     set count [llength $flops]
     puts $report [format "%-6d %-8s %7d %-8s %s ... %s" $chain $clock $count [expr {$count % 2 ? "yes" : "no"}] \
-        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+        [plain_name [[lindex $flops 0] getName]] [plain_name [[lindex $flops end] getName]]]
     puts $order "chain $chain $clock $count"
     foreach inst $flops { puts $order "  [$inst getName]" }
 }
