@@ -5,37 +5,54 @@ export NUM_THREADS
 
 CONFIG := signoff/rem.toml
 
-.PHONY: all cases bench function flow place ci signoff early checks clean
+.PHONY: all cases bench function place early check-place checks final views ci signoff clean
 
-all: flow
+all: final
 
 # reference model and test cases
 cases:
 	python3 model/gen_cases.py
+	python3 model/check_model.py
 
-# bench, mutants and coverage on the RTL
+# bench, coverage and mutants on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # physical flow
-flow place:
-	$(MAKE) -f flow/Makefile $@
+# Global placement is not legal yet, so CI takes the flow one short step
+# further and judges the legalized placement.
+place:
+	$(MAKE) -f flow/Makefile dplace
+
+check-place: place
+	$(MAKE) -f checks/Makefile floorplan-check ODB=build/flow/5_dplace.odb
 
 early: place
-	signoff run $(CONFIG) --early build/flow/4_gplace.odb --out build/signoff/early
+	signoff run $(CONFIG) --early build/flow/5_dplace.odb --out build/signoff/early
 
+final:
+	$(MAKE) -f flow/Makefile final
+
+views: final
+	$(MAKE) -f flow/Makefile views
+
+# the project's own checks on the final layout
+checks: final
+	$(MAKE) -f checks/Makefile checks
+
+# continuous integration: RTL checks, the flow through global placement and
+# the constraints on the placed database
 ci:
 	$(MAKE) function
-	$(MAKE) -f flow/Makefile place
-	$(MAKE) -f flow/Makefile check-place
+	$(MAKE) check-place
 	$(MAKE) early
 
-signoff:
-	$(MAKE) -f flow/Makefile final
-	signoff run $(CONFIG)
+# whole sign-off from a clean checkout
+signoff: final views checks
+	signoff run $(CONFIG) --out build/signoff/rem
 
 clean:
 	rm -rf build/*

@@ -3,7 +3,6 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 YOSYS ?= yosys
-NUM_THREADS ?= 4
 
 CHECKS := build/checks
 MODELS := $(CHECKS)/models
@@ -23,7 +22,7 @@ floorplan-check:
 scan-shift: $(NETLIST) check-models
 	checks/scan_shift $(NETLIST)
 
-reset-x: check-models
+reset-x: $(MODELS)/fakeram_256x64.v
 	checks/reset_x
 
 reset-x-netlist: $(NETLIST) check-models

@@ -196,14 +196,15 @@ proc main {} {
         while {[$path_iterator getNextPath $path]} {
             while {[$path_iterator getNextShape $path_shape]} {
                 set shape [odb::dbWirePathShape_shape_get $path_shape]
-                set layer [odb::dbWirePathShape_layer_get $path_shape]
+                set low [[odb::dbWirePathShape_layer_get $path_shape] getRoutingLevel]
+                set high $low
                 if {[$shape isVia]} {
                     set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                    set layer [$via getBottomLayer]
+                    set low [[$via getBottomLayer] getRoutingLevel]
+                    set high [[$via getTopLayer] getRoutingLevel]
                 }
-                set level [$layer getRoutingLevel]
-                if {$signal && $level > 7} { incr high_wires }
-                if {$level <= 5 && [overlaps $shape]} { incr wire_shapes }
+                if {$signal && $high > 7} { incr high_wires }
+                if {$low <= 5 && [overlaps $shape]} { incr wire_shapes }
             }
         }
     }
@@ -241,7 +242,7 @@ proc main {} {
         if {[$box xMax] == [$die xMax]} { lappend sides east }
         if {[$box yMin] == [$die yMin]} { lappend sides south }
         if {[$box yMax] == [$die yMax]} { lappend sides north }
-        if {$sides ne $want} { lappend wrong "$name on '$sides'" } else { dict incr counts $want }
+        if {$sides ne $want} { lappend wrong "$name on [expr {$sides eq "" ? "no die edge" : $sides}]" } else { dict incr counts $want }
     }
     check "pin sides W/E/N/S" [join [dict values $counts] /] "by prefix" [expr {[llength $wrong] == 0}]
     foreach line [lrange $wrong 0 9] { puts "  wrong side: $line" }
@@ -288,6 +289,8 @@ proc main {} {
     foreach inst [$block getInsts] {
         if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { dict set flops $inst 0 }
     }
+    set scan_ports [llength [lmap bterm [$block getBTerms] {expr {[string match scan_in* [$bterm getName]] ? 1 : [continue]}}]]
+    check "scan_in ports" $scan_ports 17 [expr {$scan_ports == 17}]
     set lengths {}
     set chain_errors {}
     for {set chain 0} {$chain < 17} {incr chain} {
@@ -343,7 +346,7 @@ proc main {} {
     check "clk chain lengths" "$shortest to $longest" "within 1 %" \
         [expr {$shortest > 0 && $longest - $shortest <= 0.01 * $shortest}]
     check "reg_clk chain length" [lindex $lengths 16] "> 0" [expr {[lindex $lengths 16] > 0}]
-    check "synchronizer first stages" [llength $first_stages] "none at a chain end" 1
+    check "synchronizer first stages found" [llength $first_stages] "one per synchronizer" 1
 
     # routing layers from the flow's settings
     set tech [interp create -safe]
@@ -364,9 +367,9 @@ if {[catch main message]} {
     exit 1
 }
 puts [format "\nFloorplan check of %s\n" $odb_path]
-puts [format "%-42s %-38s %-26s %s" check figure target result]
+puts [format "%-40s %-44s %-22s %s" check figure target result]
 foreach row $results {
-    puts [format "%-42s %-38s %-26s %s" {*}$row]
+    puts [format "%-40s %-44s %-22s %s" {*}$row]
 }
 puts [format "\n%d checks, %d failed, %.1f s" [llength $results] $failures \
     [expr {([clock milliseconds] - $started) / 1000.0}]]

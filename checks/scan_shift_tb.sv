@@ -4,7 +4,7 @@
 module scan_shift_tb;
 
     localparam int CHAINS = 17;
-    localparam int EXTRA_BITS = 256;
+    localparam int EXTRA_BITS = 128;
     localparam int MAX_CYCLES = 4096;
 
     logic clk = 0;

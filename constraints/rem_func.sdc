@@ -7,11 +7,12 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Test inputs are static in functional mode. The flow leaves them free
-# (REM_FREE_SCAN=1) so that placement and repair also see the shift paths.
+# test mode off: clock gates and reset synchronizers in normal operation
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off in functional mode. The flow leaves scan_en free
+# (REM_FREE_SCAN=1) so that placement and hold repair also see the shift paths.
 if {![info exists ::env(REM_FREE_SCAN)] || $::env(REM_FREE_SCAN) != 1} {
-    # test mode off: clock gates and reset synchronizers in normal operation
-    set_case_analysis 0 [get_ports test_mode]
     # scan shift off: flops take functional data
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -70,11 +71,11 @@ set_input_delay {*}$reg_outside -max 450 [get_ports {scan_in[16]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$reg_outside -max 450 [get_ports {scan_out[16]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[16]}]
-# In the flow the test inputs are free; they change only between test phases,
-# so they get the whole period and placement only buffers their fanout.
+# In the flow scan_en is free; it changes only between test phases, so it
+# gets the whole period and placement only buffers its fanout.
 if {[info exists ::env(REM_FREE_SCAN)] && $::env(REM_FREE_SCAN) == 1} {
-    set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
 
 # Resets are asynchronous to both clocks and enter only through two-flop

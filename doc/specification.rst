@@ -43,6 +43,59 @@ Descriptors per layer-symbol are set by the parameter ``DESC_PER_LAYER`` (24 to
 32). It sizes the sort network and the per-layer slot counters. The macros do not
 depend on it.
 
+``DESC_PER_LAYER`` is 24. The first synthesis at 32 gave 64,004 cells (flat,
+macros included), well above the 50,000 placed cells that the statement of work
+plans, and every step down to 24 only moves the count further from 50,000 by less.
+After mapping 2:1 multiplexers to AOI22 cells the flat synthesis at 24 holds
+57,744 cells, so 24 is the setting nearest 50,000. The sort network sets the size:
+it keeps 15 x 24 x 18 = 6,480 record flops, and every flop of the kit's scan
+family has only an inverted output, which costs an inverter wherever a record
+passes a level unchanged. The table gives the cells per unit from a synthesis
+with the units kept apart (flow ``synth`` stage, which also writes this table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Plan
+   * - ``sort_network``
+     - 24,649
+     - 15,000 at 24 lanes
+   * - ``stream_fifo`` (each of 8)
+     - 2,151
+     - 1,500
+   * - ``resolver``
+     - 4,168
+     - 4,000
+   * - ``gather_xbar``
+     - 2,899
+     - 2,800
+   * - ``re_output``
+     - 2,702
+     - 2,500
+   * - ``desc_fetch``
+     - 2,619
+     - 1,500
+   * - ``desc_intake``
+     - 2,146
+     - 800
+   * - ``layer_loader``
+     - 1,624
+     - 800
+   * - ``desc_buffer`` (with its 4 macros)
+     - 1,618
+     - 400
+   * - ``stream_intake``
+     - 1,377
+     - 800
+   * - ``reg_port``, ``reg_cdc``, ``rem_regs``
+     - 1,451
+     - 1,500
+   * - total, units kept
+     - 62,494
+     - 47,000
+
 Ports
 -----
 
@@ -359,7 +412,10 @@ Test
 ----
 
 All flops are on 17 scan chains, 16 on ``clk`` and one on ``reg_clk``, so no chain
-mixes clocks. Scan flops are SDFHx1 cells, which have only an inverted output, so
+mixes clocks. Registers behind a clock gate have no hold multiplexer of their own,
+so they are clocked on every edge while ``test_mode`` is high, and the block must be
+reset after a scan test. Synchronizers are two kit flops wired output to input
+inside ``sync_cell``, and no chain ends on a first stage. Scan flops are SDFHx1 cells, which have only an inverted output, so
 each chain inverts at every flop. In shift mode both clocks run at 10 ns with
 ``scan_en`` and ``test_mode`` held at 1. Clock gates are ICGx1 cells whose test
 enable is driven by ``test_mode``.
@@ -431,7 +487,8 @@ one macro, and writes only go to the bank that is not playing.
 
 Sort. ``layer_loader`` plays bank 0 first and alternates after layer 15, and starts
 a bank only while ``bank_closed`` says it is closed. It presents all records at
-once with a ``sort_valid`` pulse. Unused lanes carry ``invalid = 1``. ``sort_tag``
+once with a ``sort_valid`` pulse. Unused lanes carry {1, 0, lane}, so every
+record is distinct and the order is fixed. ``sort_tag``
 is {symbol[3:0], bank, layer[3:0]}. ``sort_network`` gives the records in
 ascending order of the whole 18-bit record with an ``out_valid`` pulse after one
 cycle per comparator level, and holds them until the next wave. The loader starts
@@ -443,8 +500,11 @@ its current one, and pulses ``list_taken``. It reads the valid slots in sorted
 order and puts each payload into the queue as start, end (start + length - 1),
 stream, mask and priority, with the layer and symbol. After the last one of a
 layer it puts a sentinel entry (``queue_sentinel``, start 4,095). After the reads
-of layer 15 of a bank it pulses ``release_valid``. ``queue_valid`` shows the head;
-``queue_pop`` from the resolver removes it in the same cycle.
+of layer 15 of a bank, when that layer's sentinel lands in the queue, it pulses
+``release_valid``. ``queue_valid`` shows the head, and ``queue_pop`` from the
+resolver removes it in the same cycle. The resolver pops a sentinel as soon as it
+reaches the head and keeps the next layer's entries waiting until group 818 has
+issued, so the next layer lines up without a lost cycle.
 
 Decision pipeline. From decision to pin one beat passes five registers.
 
@@ -463,10 +523,11 @@ Decision pipeline. From decision to pin one beat passes five registers.
        D0 group's pops; the pops are then applied
      - ``stream_fifo``
    * - D2
-     - per stream and lane, the RE at the lane's offset
+     - per lane, the REs of the lane's stream that it can need (lane k can only
+       take offsets 0 to k, so 10 REs in all)
      - ``gather_xbar``
    * - D3
-     - per lane, the RE of the lane's stream, or zero
+     - per lane, the RE at the lane's offset, or zero
      - ``gather_xbar``
    * - D4
      - output queue entry
@@ -474,6 +535,9 @@ Decision pipeline. From decision to pin one beat passes five registers.
    * - D5
      - ``re_data`` port register
      - ``re_output``
+
+Picking the stream first and the offset second keeps the D2 register at 320 bits
+instead of 1,024.
 
 ``lane_offset`` of lane k is the number of lanes below k in the same group that
 take an RE from the same stream. ``pop_count`` of stream s is the number of REs

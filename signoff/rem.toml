@@ -32,3 +32,24 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins that enter through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed by their pins, and the resets are held during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_req", "u_reg_cdc.ack"]
+reason = "four-phase request and acknowledge of the register port, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_we", "host_addr", "host_wdata", "host_rdata"]
+reason = "address, data and read data are held stable while the request or acknowledge that qualifies them is up"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words; the byte offset within a word is ignored"
