@@ -11,7 +11,8 @@ module sram_128x64_1r1w (
     input  [63:0] write_data
 );
 
-    // Every write is a full word, so the bit mask is tied high.
+    // Every write is a full word. The bit mask follows the write enable, a
+    // flop, rather than 64 tie cells per macro.
     fakeregfile_128x64 u_macro (
         .rclk      (clk),
         .ren_in    (read_enable),
@@ -21,7 +22,7 @@ module sram_128x64_1r1w (
         .wen_in    (write_enable),
         .waddr_in  (write_addr),
         .wdata_in  (write_data),
-        .wmask_in  ({64{1'b1}})
+        .wmask_in  ({64{write_enable}})
     );
 
 endmodule
