@@ -408,6 +408,90 @@ cycles after the pin. A reset pulse must last at least four ``reg_clk`` cycles
    * - both
      - Both of the above.
 
+Floorplan
+---------
+
+The die is a 2:1 rectangle sized at synthesis for a starting utilization of 53%,
+counted as standard-cell and macro area over the core area less the keep-out.
+With 10,090 um2 of cells after the scan flop swap and 7,303 um2 of macros, the
+core needs (10,090 + 7,303) / 0.53 + 225 = 33,040 um2, or about 258.7 x 128.3 um
+inside a 260.8 x 130.4 um die (run 3). The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - stream FIFO macros (16 fakeregfile_128x64)
+     - two rows of four stream pairs, flush with the north and south edges of the
+       east 40% of the core; in each pair the low half is mirrored (MY) and the
+       high half is R0, so both pin edges face a channel between them
+   * - descriptor macros (4 fakeram_256x64)
+     - two facing pairs along the north edge of the west third
+   * - keep-out for the process and thermal monitor
+     - 15 x 15 um centred 40% of the die width from the west edge at mid-height;
+       placement blockage and routing blockages on M1 to M5, the power grid cut
+       there too; M6 to M9 may cross it
+   * - pins
+     - ``strm_*`` west, ``re_*`` east, ``desc_*``, ``reg_*``, ``reg_clk`` and
+       ``reg_rst_n`` north, ``clk``, ``rst_n``, ``scan_*`` and ``test_mode``
+       south
+   * - power grid
+     - rails on M1 and M2, straps on M5 (vertical), M6, M7, M8 and M9; the
+       block's supply pins are the M9 straps; macro pins on M4 join M5 in a macro
+       grid
+   * - routing
+     - signals on M1 to M7, M8 and M9 for supply only
+
+The FIFO heads, the crossbar, the output queue and the RE port registers sit in
+the band between the two FIFO rows, next to the east edge. The farthest FIFO pair
+is about 120 um from the crossbar, which is about 80 ps of buffered wire after
+the 240 ps derated macro read. The stream beat is registered at the west edge and
+carried east in two more stages below the keep-out.
+
+Timing budget
+-------------
+
+At 904 ps, 27 ps of setup uncertainty and 5% derates on cells and nets leave
+about 780 ps for clock-to-output, logic, wire and setup. The macros have a
+typical view only and carry a 10% derate, so their 218 ps clock-to-output counts
+as about 240 ps. Every macro pin connects straight to a flop.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay cancels, and port registers must sit within 30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Left inside the block
+   * - descriptors
+     - 410 ps each way
+     - 904 - 410 - 27 = 467 ps
+   * - stream data and credits
+     - 360 ps each way
+     - 517 ps
+   * - REs, and ``re_ready``
+     - 450 ps each way
+     - 427 ps, one gate and a fanout of about 140 for ``re_ready``
+   * - register port
+     - 5 ns each way of ``reg_clk``
+     - 4.97 ns
+   * - test ports in shift
+     - 4 ns each way of 10 ns
+     - 5.97 ns
+
+Each stage of the flow repairs setup with a written margin: 80 ps after
+placement, 60 ps after the clock tree and 20 ps after global route. The margin
+covers what the later stages cost: the clock tree's skew and the difference
+between estimated and extracted wires. The clock-tree margin also bounds the
+slack that any endpoint may lose from the clock tree to extracted routing.
+
+Crossings between ``clk`` and ``reg_clk`` and the two reset pins are bounded by
+``set_max_delay`` of one ``clk`` period (904 ps) with the hold check removed. Each
+crossing is a two-flop synchronizer or data held stable under one.
+
 Test
 ----
 

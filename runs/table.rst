@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the SS corner in the
+``func`` mode from the flow's own timing at the stage reached, hold is the worst
+hold slack at FF where the stage times it, area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1
+     - 0115038
+     - synthesis, ``DESC_PER_LAYER`` 32
+     -
+     -
+     -
+     -
+     -
+     - 82,670 (units kept)
+     - 11,104
+   * - 2
+     - 4ecd484 (RTL of 17:28)
+     - detailed placement, global route probe
+     - -25.0
+     - -2,706
+     - not timed
+     - 0
+     - not run
+     - 64,992
+     - 10,437
+   * - 3
+     - 4ecd484
+     - detailed placement
+     - -450.6
+     - -2,617
+     - not timed
+     - not run
+     - not run
+     - 60,112
+     - 10,372
+   * - 4
+     - c248910
+     - detailed placement
+     - +59.4
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 58,815
+     - 10,261

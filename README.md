@@ -1,0 +1,74 @@
+# Pitchstone-REM
+
+Pitchstone-REM is the downlink resource-element mapper of a 5G baseband SoC, for
+one 100 MHz carrier at 30 kHz subcarrier spacing. For every OFDM symbol it sorts
+up to 16 layers of allocation descriptors by start subcarrier, sweeps each
+layer's 3,276 subcarriers four per cycle, and sends each subcarrier the next RE of
+the highest-priority stream that covers it, or zero. It is one flat block on
+ASAP7 at 1105.92 MHz with 20 SRAM macros.
+
+![Placed layout](runs/layout.png)
+
+The picture is the detailed placement of run 4: descriptor macros along the north
+edge of the west third, stream FIFO macros in two rows in the east 40%, and the
+15 x 15 um keep-out at 40% of the width.
+
+**Status: not signed off.** The open items stand in `signoff/pending`, each with
+its figure.
+
+## Targets and results
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| clock `clk` at SS | 904 ps | see runs/table.rst | run 4 |
+| symbol cycles, workload | at most 13,616 | 13,239 | bench, commit c248910 |
+| bench runs passing | 12 of 12 | 12 of 12 | bench, commit c248910 |
+| lines and branches covered | 90% each | 100% and 99.6% | signoff function run, commit 9778f11 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff function run, commit 9778f11 |
+| starting utilization | 53% | 52.8% | run 4 floorplan |
+| outline | 2:1 | 260.28 x 130.14 um | run 4 floorplan |
+| `DESC_PER_LAYER` | 24 to 32, nearest 50,000 placed cells | 24 | run 1, run 3 |
+| SLVT share | at most 32% of instances | see runs/table.rst | run 4 |
+
+Figures come from the runs recorded in `runs/`, whose table names the commit of
+each.
+
+## Tools
+
+The project needs the machine's installed tools and nothing else:
+
+- `signoff`, the sign-off command. Only its SIGNOFF PASS counts as signed off;
+  the project writes no copy, wrapper or test of its checks.
+- Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+  Verilog 13, KLayout with its Python module, Python 3.
+- The ASAP7 platform of OpenROAD-flow-scripts as installed under `$FLOW_HOME`.
+  No kit file is copied into this repository; the flow generates its technology
+  set-up from the installed platform at build time.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: `make ci` with the tools checked first |
+| `make ci` | bench, coverage and mutants on the RTL; the flow through detailed placement; the floorplan and scan check; `signoff run --early` on the placed database |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make final` | the flow to GDS |
+| `make signoff` | everything from a clean checkout to GDS, the hand-off views, the project's own checks, then `signoff run signoff/rem.toml` |
+
+`build/` holds every result and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file |
+| `tb/` | the self-checking testbench |
+| `model/` | the RE-level reference model and the case generator |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `sim/` | simulation models of the 1R1W macro and two kit cells for the project's own simulations |
+| `constraints/` | SDCs for the `func` and `shift` modes |
+| `flow/` | the Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile` |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, RC correlation, SLVT share |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, design review, verification |
+| `runs/` | the run table and a record of each run that decided something |
