@@ -414,8 +414,36 @@ Floorplan
 The die is a 2:1 rectangle sized at synthesis for a starting utilization of 53%,
 counted as standard-cell and macro area over the core area less the keep-out.
 With 10,090 um2 of cells after the scan flop swap and 7,303 um2 of macros, the
-core needs (10,090 + 7,303) / 0.53 + 225 = 33,040 um2, or about 258.7 x 128.3 um
-inside a 260.8 x 130.4 um die (run 3). The outline is fixed at RTL freeze.
+core needs (10,033 + 7,303) / 0.53 + 225 = 32,935 um2 (run 4). The outline is
+fixed at RTL freeze: a die of 260.28 x 130.14 um with a core of 258.12 x 127.98 um
+at (1.08, 1.08) um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c248910. From then on an RTL change needs a reason
+from a report, a review or a failing test. The changes before the freeze and what
+asked for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Asked for by
+   * - the resolver counts a stream word in the cycle of its ``word_ready`` pulse
+     - bench run ``full_band`` failing at 1,093 cycles a layer
+   * - the resolver picks its output credit count by ``issue`` at the end of the
+       cycle
+     - unit timing of the advance loop, +83 to +131 ps
+   * - FIFO and output queue registers behind clock gates lose their hold
+       multiplexers
+     - first synthesis, 82,670 cells (run 1)
+   * - ``DESC_PER_LAYER`` set to 24
+     - first synthesis (run 1)
+   * - ``sync_cell`` built from two kit flops wired output to input
+     - the flop mapping put an inverter between the synchronizer stages
+   * - the FIFO macros' write mask follows the write enable
+     - 1,024 tie cells in run 3's synthesis
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,9 @@ The picture is the detailed placement of run 4: descriptor macros along the nort
 edge of the west third, stream FIFO macros in two rows in the east 40%, and the
 15 x 15 um keep-out at 40% of the width.
 
+**RTL freeze** is declared at commit c248910, with a die of 260.28 x 130.14 um
+(2:1) for the 53% starting utilization.
+
 **Status: not signed off.** The open items stand in `signoff/pending`, each with
 its figure.
 
