@@ -34,12 +34,6 @@ modes = ["func"]
 reason = "both resets are asynchronous pins that enter through two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed by their pins, and the resets are held during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["host_req", "u_reg_cdc.ack"]
 reason = "four-phase request and acknowledge of the register port, each through a sync_cell"
