@@ -1,4 +1,4 @@
-# Physical flow of rem_top, from technology set-up to detailed placement.
+# Physical flow of rem_top, from technology set-up to GDS and the hand-off views.
 # Run from the repository root (make -f flow/Makefile STAGE) or include it.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +29,8 @@ FLOW_ENV = TECH_TCL=$(FLOW_TECH)/tech.tcl OUT_DIR=$(FLOW_BUILD) REPORTS=$(FLOW_R
 	FLOW_SCRIPTS=$(FLOW_SCRIPTS) NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_FILE)
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: setup synth floorplan pdn place dplace flow probe-groute flow-clean FLOW_FORCE
+.PHONY: setup synth floorplan pdn place dplace cts grt drt final eco views check-place flow \
+	probe-groute flow-clean FLOW_FORCE
 .DELETE_ON_ERROR:
 
 setup: $(FLOW_TECH)/tech.tcl
@@ -38,7 +39,11 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_gplace.odb
 dplace: $(FLOW_BUILD)/5_dplace.odb
-flow: dplace
+cts: $(FLOW_BUILD)/6_cts.odb
+grt: $(FLOW_BUILD)/7_grt.odb
+drt: $(FLOW_BUILD)/8_drt.odb
+final: $(FLOW_BUILD)/final.gds
+flow: final
 
 # Each stage reruns when the content of its inputs changes. A stamp holds their
 # md5 sums and the stage's settings, and it is rewritten only when that text
@@ -49,11 +54,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# run a tool with its log; show the end of the log when it fails
+# run a tool with its log, which ends with the run time; show the end of the
+# log when it fails
 define run_logged
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "$(2) > $(FLOW_LOGS)/$(1).log"
-	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@$(FLOW_ENV) /usr/bin/time -f "elapsed %e s, max rss %M kB" env $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || \
+		{ tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
 # technology set-up
@@ -127,6 +134,113 @@ $(FLOW_BUILD)/5_dplace.odb: $(FLOW_STAMPS)/dplace.md5
 	$(call run_logged,5_dplace,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/dplace.tcl)
 	$(call run_logged,5_dplace_image,$(PYTHON_EXE) flow/layout_image.py --def $(FLOW_BUILD)/5_dplace.def \
 		$(addprefix --lef ,$(IMAGE_LEFS)) --out $(FLOW_REPORTS)/5_dplace.png)
+
+# Settings of the back end. The setup margins fall from 60 ps after the tree
+# to 20 ps after global route. Hold repair keeps 10 ps at both corners.
+CTS_SETUP_MARGIN_PS ?= 60
+CTS_HOLD_MARGIN_PS ?= 10
+CTS_REPAIR_TNS ?= 20
+CTS_PORT_SKEW_PS ?= 22
+GRT_SETUP_MARGIN_PS ?= 20
+GRT_HOLD_MARGIN_PS ?= 10
+GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
+ECO_SPEF ?= $(FLOW_BUILD)/8_drt.spef
+BACKEND_INPUTS = $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(SDC_FILE) $(FLOW_TECH)/manifest.md5
+
+# clock tree and its repair
+CTS_INPUTS = $(FLOW_BUILD)/5_dplace.odb $(FLOW_SCRIPTS)/cts.tcl $(BACKEND_INPUTS) flow/layout_image.py
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/5_dplace.odb FLOW_FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETUP_MARGIN_PS) $(CTS_HOLD_MARGIN_PS) $(CTS_REPAIR_TNS) $(CTS_PORT_SKEW_PS))
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/cts.md5
+	$(call run_logged,6_cts,CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) CTS_HOLD_MARGIN_PS=$(CTS_HOLD_MARGIN_PS) \
+		CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_PORT_SKEW_PS=$(CTS_PORT_SKEW_PS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl)
+	$(call run_logged,6_cts_image,$(PYTHON_EXE) flow/layout_image.py --def $(FLOW_BUILD)/6_cts.def \
+		$(addprefix --lef ,$(IMAGE_LEFS)) --mark '^(clkbuf|clkload|delaybuf|macro_clock_buffer|port_clock_delay|clk_root|reg_clk_root)' \
+		--out $(FLOW_REPORTS)/6_cts.png)
+
+# global route and its repair
+GRT_INPUTS = $(FLOW_BUILD)/6_cts.odb $(FLOW_SCRIPTS)/grt.tcl $(BACKEND_INPUTS)
+
+$(FLOW_STAMPS)/grt.md5: $(FLOW_BUILD)/6_cts.odb FLOW_FORCE
+	$(call stamp,$(GRT_INPUTS),$(GRT_SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(GRT_LAYER_ADJUSTMENTS))
+
+$(FLOW_BUILD)/7_grt.odb: $(FLOW_STAMPS)/grt.md5
+	$(call run_logged,7_grt,GRT_SETUP_MARGIN_PS=$(GRT_SETUP_MARGIN_PS) GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) \
+		GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" $(OPENROAD_RUN) $(FLOW_SCRIPTS)/grt.tcl)
+
+# detailed route, which fails on any violation left after its iterations
+DRT_INPUTS = $(FLOW_BUILD)/7_grt.odb $(FLOW_SCRIPTS)/drt.tcl $(FLOW_SCRIPTS)/extract.tcl $(BACKEND_INPUTS)
+
+$(FLOW_STAMPS)/drt.md5: $(FLOW_BUILD)/7_grt.odb FLOW_FORCE
+	$(call stamp,$(DRT_INPUTS),)
+
+$(FLOW_BUILD)/8_drt.odb: $(FLOW_STAMPS)/drt.md5
+	$(call run_logged,8_drt,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/drt.tcl)
+
+# fill, the final database, DEF and netlists, and the picture
+FINAL_INPUTS = $(FLOW_BUILD)/8_drt.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/backend.tcl $(FLOW_TECH)/manifest.md5 \
+	flow/layout_image.py
+
+$(FLOW_STAMPS)/final.md5: $(FLOW_BUILD)/8_drt.odb FLOW_FORCE
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/final.md5
+	$(call run_logged,9_final,$(OPENROAD_RUN) $(FLOW_SCRIPTS)/final.tcl)
+	$(call run_logged,9_final_image,$(PYTHON_EXE) flow/layout_image.py --def $(FLOW_BUILD)/final.def \
+		$(addprefix --lef ,$(IMAGE_LEFS)) --routing --out $(FLOW_REPORTS)/8_drt.png)
+
+# GDS from the final DEF and the platform's cell layouts. The SRAM abstracts
+# have no layout and stay empty cells.
+STREAM_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+
+define stream_gds
+	$(call run_logged,$(1),$(PYTHON_EXE) flow/stream_gds.py --def $(2) --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --allow-empty 'fake(ram|regfile)_.*' \
+		--top rem_top --out $(3))
+endef
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py
+	$(call stream_gds,9_gds,$(FLOW_BUILD)/final.def,$@)
+
+# ECO round on the routed database. It writes eco.odb and eco.gds, which are
+# copies of the final ones when nothing fails.
+eco: $(FLOW_BUILD)/final.gds
+	$(call run_logged,10_eco,ECO_SPEF=$(ECO_SPEF) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
+	@if [ -f $(FLOW_BUILD)/10_eco.def ]; then \
+		$(MAKE) -f flow/Makefile --no-print-directory eco-gds; \
+	else \
+		cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/eco.gds; \
+	fi
+
+.PHONY: eco-gds
+eco-gds:
+	$(call stream_gds,10_eco_gds,$(FLOW_BUILD)/10_eco.def,$(FLOW_BUILD)/eco.gds)
+
+# Hand-off views: abstract, netlist, SDC, and Liberty and SPEF per corner,
+# each corner in a session of its own
+VIEWS = $(FLOW_BUILD)/views
+VIEW_CORNERS = ss ff
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rem_top_$(corner).lib)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/rem_top.gds
+	@ls -l $(VIEWS)
+
+$(VIEWS)/rem_top_%.lib: $(FLOW_BUILD)/final.gds $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/backend.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_logged,11_views_$*,FLOW_CORNERS=$* VIEWS=$(VIEWS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/views.tcl)
+
+# Floorplan and scan check of the placed design. OpenROAD takes no arguments
+# after its script, so the database is passed in CHECK_ODB.
+check-place: $(FLOW_BUILD)/4_gplace.odb
+	@if [ ! -f checks/floorplan_check.tcl ]; then \
+		echo "check-place: checks/floorplan_check.tcl does not exist yet"; exit 1; \
+	fi
+	CHECK_ODB=$(FLOW_BUILD)/4_gplace.odb $(OPENROAD) -no_init -exit checks/floorplan_check.tcl
 
 # Global route as a congestion probe only: nothing downstream reads it.
 probe-groute: $(FLOW_BUILD)/5_dplace.odb

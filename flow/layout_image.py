@@ -2,6 +2,7 @@
 """Small PNG of a placed DEF, drawn with KLayout from the cells' LEF abstracts."""
 
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -13,6 +14,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--mark", help="draw instances whose name matches this pattern in red")
+    parser.add_argument("--routing", action="store_true", help="draw the signal wires too")
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
@@ -32,6 +35,7 @@ def main():
     config.produce_pins = True
     config.produce_lef_pins = False
     config.produce_via_geometry = False
+    config.instance_property_name = 1
 
     view = lay.LayoutView()
     view.load_layout(args.def_file, options, True)
@@ -45,6 +49,20 @@ def main():
         "PLACEMENT_BLK": (0xe02020, 5, ""),
         "M9": (0xc0a060, 1, ""),
     }
+    if args.mark:
+        mark_layer = layout.layer(db.LayerInfo(1002, 0, "MARK"))
+        pattern = re.compile(args.mark)
+        top = layout.top_cell()
+        for inst in top.each_inst():
+            name = inst.property(1)
+            if name is not None and pattern.search(str(name)):
+                top.shapes(mark_layer).insert(inst.bbox())
+        styles["MARK"] = (0xe02020, 0, "")
+    if args.routing:
+        for layer, colour in (("M2", 0xb0d8b0), ("M3", 0xd8c8a0), ("M4", 0xa0b8e0),
+                              ("M5", 0xe0a0c0), ("M6", 0xc0a0e0), ("M7", 0xa0d0d0)):
+            styles[layer] = (colour, 1, "")
+
     view.clear_layers()
     for index in layout.layer_indexes():
         info = layout.get_info(index)

@@ -63,9 +63,8 @@ foreach layer_name {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $kx0 $ky0 $kx1 $ky1
 }
 
-# Macros are found by master. Every position is a multiple of the site and
-# row from the core origin, and only R0 or MY are used because the pins sit on
-# one vertical edge.
+# Macros are found by master. Every x is a multiple of the site from the core
+# origin, and only R0 or MY are used because the pins sit on one vertical edge.
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -84,9 +83,41 @@ proc snap_y {y} {
     return [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
 }
 
+# The macros' signal pins are on M4, every 48 nm. On a row-snapped position
+# they fall halfway between M4 tracks, and the detailed router then fails to
+# reach some of them (DRT-0255), so the macro is moved onto the track grid,
+# away from the core edge.
+proc track_y {inst y} {
+    global core_y0 core_y1
+    set block [ord::get_db_block]
+    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+    set origin [microns [lindex $grid 0]]
+    set pitch [microns [expr {[lindex $grid 1] - [lindex $grid 0]}]]
+    set master [$inst getMaster]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                break
+            }
+            if {$pin_y ne ""} break
+        }
+        if {$pin_y ne ""} break
+    }
+    if {$pin_y eq ""} { error "[$master getName] has no signal pin on M4" }
+    set height [microns [$master getHeight]]
+    set steps [expr {($y + $pin_y - $origin) / $pitch}]
+    set up [expr {$origin - $pin_y + ceil($steps - 1e-6) * $pitch}]
+    set down [expr {$origin - $pin_y + floor($steps + 1e-6) * $pitch}]
+    return [expr {$up + $height <= $core_y1 + 1e-6 ? $up : $down}]
+}
+
 proc place_at {inst x y orientation} {
     set x [snap_x $x]
-    set y [snap_y $y]
+    set y [track_y $inst [snap_y $y]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "  %-60s %-7s %8.3f %8.3f" [$inst getName] $orientation $x $y]

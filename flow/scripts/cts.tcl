@@ -1,0 +1,267 @@
+# Clock tree synthesis and post-tree repair
+#
+# Clock tree plan
+# - One tree per clock: clk (core, about 3,800 sinks on the port net, 64 of
+#   them ICGx1 clock gates with their own subtrees) and reg_clk (125 register
+#   port flops under the north edge). The clocks are asynchronous, so the
+#   trees are not balanced against each other.
+# - Buffers are LVT BUFx8 and BUFx12f from the clock-buffer list, with BUFx12f
+#   at the root. The SDC drives each clock port with a BUFx2, so a BUFx12f is
+#   put right at each clock pin (clk south, reg_clk north) to drive the trunk.
+# - Clock wires are estimated on M5, the layer that the trunk mostly uses
+#   (19 ohm/um against the platform's 51 for clocks).
+# - Clock gates are sinks of the upper tree and roots of their own subtrees.
+#   The builder puts the 64 ICGx1 gates on a tree of their own beside the
+#   free registers and balances the two by inserting delay buffers. The
+#   gates' enables are timed against their clock pins.
+# - The SRAM clock pins are taken off the clock net before the tree is built.
+#   The builder would otherwise give the 36 macro pins a tree of their own
+#   and clock them well before the flops around them. Afterwards each macro
+#   gets a BUFx12f of its own on the parent net of the nearest ungated leaf
+#   buffer, so that it is clocked like its neighbouring flops. A leaf BUFx8
+#   would be slow on the 50 fF of a FIFO macro's two clock pins.
+# - Port budgets count from the mean arrival at the registers, so the port
+#   registers must sit within 30 ps of that mean at both corners. Those that
+#   the tree clocks more than 22 ps early get a BUFx4 on their clock pins.
+#   The clock report lists the spread of the port registers for each clock
+#   and corner.
+source $::env(FLOW_SCRIPTS)/backend.tcl
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+read_db $::env(OUT_DIR)/5_dplace.odb
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# ideal clocks for the tree builder
+set_estimates
+set ::env(REM_FREE_SCAN) 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use
+
+# Synthesis leaves one TIEHI and one TIELO for the whole block, each with
+# about a thousand loads. OpenSTA gives such a net a slew of tens of ns,
+# which spreads through the gates it feeds, so every load gets a tie cell of
+# its own here.
+foreach {cell port} [concat $tie_hi $tie_lo] {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+detailed_placement
+
+# macro clock pins off the tree
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {clk reg_clk}} continue
+        lappend macro_clock_pins [list $inst $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+set root_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $root_buffer -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Root buffers at the clock pins
+foreach clock {clk reg_clk} {
+    set port [$block findBTerm $clock]
+    set box [$port getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set core [$block getCoreArea]
+    set y [expr {min(max($y, [microns [$core yMin]] + 1.0), [microns [$core yMax]] - 1.0)}]
+    insert_buffer -net $clock -buffer_cell $root_buffer -location [list $x $y] \
+        -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+    puts [format "Root buffer of %s at (%.2f, %.2f)" $clock $x $y]
+}
+
+# The clock port above a tree buffer, through buffers only, or "" where a
+# clock gate lies on the way
+proc ungated_clock {buffer} {
+    for {set level 0} {$level < 40} {incr level} {
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { return "" }
+        set ports [$input getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+        set buffer $driver
+    }
+    return ""
+}
+
+# Leaf buffers of one clock: tree buffers on an ungated branch whose output
+# reaches flop clock pins directly
+proc leaf_buffers {clock} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL" || $output eq "" || $output eq "NULL"} continue
+        if {[$output getSigType] ne "CLOCK"} continue
+        set flops 0
+        foreach load [$output getITerms] {
+            if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} { incr flops }
+        }
+        if {!$flops || [ungated_clock $inst] ne $clock} continue
+        lappend leaves [list $inst $input]
+    }
+    return $leaves
+}
+
+# Each macro gets a copy of its nearest leaf buffer on that buffer's parent net.
+set leaves [leaf_buffers clk]
+puts "Ungated leaf buffers of clk: [llength $leaves]"
+set macro_pins_by_inst {}
+foreach item $macro_clock_pins {
+    lassign $item inst iterm net
+    dict lappend macro_pins_by_inst [$inst getName] $iterm
+}
+set index 0
+dict for {name iterms} $macro_pins_by_inst {
+    set box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e18
+    foreach leaf $leaves {
+        lassign $leaf buffer parent
+        set bbox [$buffer getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    lassign $nearest buffer parent
+    set master [[ord::get_db] findMaster $root_buffer]
+    set copy [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set leaf_net [odb::dbNet_create $block macro_clock_$index]
+    $leaf_net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set copy_iterm [$copy findITerm [$mterm getName]]
+        if {[$mterm getIoType] eq "INPUT"} { $copy_iterm connect $parent }
+        if {[$mterm getIoType] eq "OUTPUT"} { $copy_iterm connect $leaf_net }
+    }
+    foreach iterm $iterms {
+        $iterm connect $leaf_net
+    }
+    $copy setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "  %-55s %d pins on %s from %s, %.1f um away" $name [llength $iterms] [$master getName] \
+        [$buffer getName] [microns $best]]
+    incr index
+}
+
+# Tree buffers and the new macro buffers are legalized before timing.
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints again, now against the built tree's mean arrival
+read_constraints
+
+set clock_lines [clock_report $reports/6_cts_clocks_pre_repair.txt]
+puts "Before repair:"
+puts [join [slack_lines] \n]
+
+# Port registers that the tree clocks well before the mean get a buffer
+# between their leaf net and their clock pins, one for each leaf net. The
+# port budgets count from the mean arrival, and 30 ps is the limit.
+# (insert_buffer -load_pins crashes on these nets, so the buffer is made here.)
+proc buffer_clock_loads {iterms master_name name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set parent [$iterm getNet]
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT"} { [$buffer findITerm [$mterm getName]] connect $parent }
+        if {[$mterm getIoType] eq "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $net }
+    }
+    set count [llength $iterms]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+}
+
+set port_limit [expr {$::env(CTS_PORT_SKEW_PS) * 1e-12}]
+set port_cells [port_registers]
+set delayed 0
+for {set round 1} {$round <= 3} {incr round} {
+    sta::worst_slack_cmd max
+    set early {}
+    foreach corner $corners {
+        set times {}
+        foreach pin [all_registers -clock_pins -clock clk] {
+            if {[[[$pin instance] cell] name] in $macros} continue
+            set time [clock_arrival $pin clk $corner]
+            if {$time ne ""} { dict set times $pin $time }
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+        dict for {pin time} $times {
+            if {$time - $mean >= -$port_limit} continue
+            if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+            dict set early [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin] 1
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net iterms} $early {
+        buffer_clock_loads [dict keys $iterms] BUFx4_ASAP7_75t_L port_clock_delay_$delayed
+        incr delayed
+    }
+    puts "Port register round $round: [dict size $early] leaf nets delayed"
+    estimate_parasitics -placement
+}
+
+# Setup repair keeps 60 ps for what global and detailed routing take. It
+# works on the worst part of the endpoints only: pushing all of them to the
+# margin ran at about 15 endpoints a minute.
+set setup_margin $::env(CTS_SETUP_MARGIN_PS)
+set hold_margin $::env(CTS_HOLD_MARGIN_PS)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(CTS_REPAIR_TNS) -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# Hold at both corners. The platform's don't-use list bars the HB delay
+# cells (*xp*), which are freed for this step only.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_dont_use $dont_use
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set clock_lines [clock_report $reports/6_cts_clocks.txt]
+write_timing $reports/6_cts_timing.txt
+write_summary 6_cts cts.tcl $clock_lines
+
+global_connect
+write_stage 6_cts
+write_def $::env(OUT_DIR)/6_cts.def
