@@ -41,7 +41,10 @@ views: final
 
 # the project's own checks on the final layout
 checks: final
-	$(MAKE) -f checks/Makefile checks
+	$(MAKE) -f checks/Makefile checks ODB=build/flow/final.odb NETLIST_ODB=build/flow/final.odb
+	$(MAKE) -f checks/Makefile reset-x-netlist NETLIST_ODB=build/flow/final.odb
+	$(MAKE) -f checks/correlation.mk rc-fit RC_RUN=6
+	$(MAKE) -f checks/correlation.mk correlation SLVT_ODB=build/flow/final.odb
 
 # continuous integration: RTL checks, the flow through global placement and
 # the constraints on the placed database
@@ -51,8 +54,11 @@ ci:
 	$(MAKE) early
 
 # whole sign-off from a clean checkout
-signoff: final views checks
-	signoff run $(CONFIG) --out build/signoff/rem
+# The sign-off command runs even when an own check fails; make then fails too.
+signoff: final views
+	$(MAKE) -k checks; checks_status=$$?; \
+	signoff run $(CONFIG) --out build/signoff/rem; signoff_status=$$?; \
+	test $$checks_status -eq 0 -a $$signoff_status -eq 0
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,47 @@
+Own checks seen to fail
+=======================
+
+Each of the project's own checks was run once on a deliberately bad input and
+failed with exit status 1. The bad inputs were made in scratch folders outside
+the repository and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``checks/floorplan_check.tcl``
+     - a copy of run 3's detailed placement with one descriptor SRAM at R180 and
+       unfixed, chain 3's 100th scan input moved to ``scan_en``, ``scan_out[16]``
+       moved to a synchronizer's first stage, an M3 wire in the keep-out, an M8
+       signal wire and ``re_valid`` moved to the west edge
+     - 7 failed, among them ``macro: u_desc_buffer.g_macro[0].u_sram.u_macro
+       R180 PLACED``, ``chain 16 ends on synchronizer stage``, signal wires
+       M1-M5 in the keep-out 1, signal wires above M7 1
+   * - ``checks/floorplan_check.tcl``
+     - a database that does not exist; a synchronizer list with an unparsed line
+     - ``cannot read``; ``unparsed line``
+   * - ``checks/scan_shift``
+     - a chain report giving chain 5 one flop too many
+     - ``chain 5 shifts with a delay of 995, inverted``, ``FAIL: simulation
+       exit 1``
+   * - ``checks/reset_x``
+     - a copy of the RTL with the reset of ``reg_ack`` removed
+     - ``reg_ack x at the end of the reset``, ``201 unknown samples``
+   * - ``checks/reset_x``
+     - a copy of the RTL whose ``re_valid`` keeps its value in reset
+     - ``reset seen inside, cycle 3: ... re_valid x``
+   * - ``checks/correlation.mk rc-fit``
+     - an unrouted database
+     - ``has no routed signal nets``
+   * - ``checks/correlation.mk wire-delay``
+     - a small routed test design, estimated with global-route parasitics
+     - 31 % of nets within 10 %, FAIL
+   * - ``checks/correlation.mk slack-loss``
+     - the clock-tree slacks against a routed file with 70 ps lost on every
+       thousandth endpoint
+     - 50 endpoints over 60 ps, FAIL
+   * - ``checks/correlation.mk slvt-share``
+     - a copy of a placed database with 42 % of its cells swapped to SLVT
+     - FAIL
