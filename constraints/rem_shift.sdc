@@ -41,12 +41,10 @@ set_input_delay {*}$reg_outside -min 0 $reg_side_in
 set_output_delay {*}$reg_outside -max 4000 $reg_side_out
 set_output_delay {*}$reg_outside -min 0 $reg_side_out
 
-# In test mode the resets reach the logic through the bypass; they are held
-# during shift, so they get the same 4 ns budget against their own clock.
-set_input_delay {*}$core_outside -max 4000 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$reg_outside -max 4000 [get_ports reg_rst_n]
-set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+# The test program holds both resets inactive while it shifts. In test mode
+# they would reach every flop's D pin through the synchronizer bypass, which a
+# shifting flop does not use.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # The two clocks are unrelated in shift too; chains never cross between them,
 # but the register handshake's synchronizers do. Bound those to one core period.

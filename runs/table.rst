@@ -58,3 +58,23 @@ hold slack at FF where the stage times it, area is standard-cell area.
      - not run
      - 58,815
      - 10,261
+   * - 5
+     - 81f788a (RTL c248910)
+     - detailed route, stopped (DRT-0255)
+     - +20.1 (global route)
+     - 0
+     - +9.9 (FF, global route)
+     - 0
+     - stopped
+     - 71,521
+     - 11,821
+   * - 6
+     - 81f788a (RTL c248910)
+     - GDS
+     - +8.9
+     - 0
+     - -1.0 (SS), +1.0 (FF)
+     - 0
+     - 0 router violations
+     - 71,663
+     - 11,831
