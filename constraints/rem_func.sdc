@@ -82,11 +82,14 @@ if {[info exists ::env(REM_FREE_SCAN)] && $::env(REM_FREE_SCAN) == 1} {
 # synchronizers; bound them to one core period and drop their hold check.
 set reset_ports [get_ports {rst_n reg_rst_n}]
 set_max_delay 904 -ignore_clock_latency -from $reset_ports
+# No hold check on the asynchronous reset pins
 set_false_path -hold -from $reset_ports
 
 # The register handshake crosses through synchronizers with address and data
 # held stable; bound every crossing to one core period both ways.
 set_max_delay 904 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check from reg_clk into the clk synchronizers, the clocks are unrelated
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check from clk into the reg_clk synchronizers, the clocks are unrelated
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

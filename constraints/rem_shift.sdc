@@ -50,5 +50,7 @@ set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 # but the register handshake's synchronizers do. Bound those to one core period.
 set_max_delay 904 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 904 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check from reg_clk into the clk synchronizers, the clocks are unrelated
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check from clk into the reg_clk synchronizers, the clocks are unrelated
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
