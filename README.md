@@ -18,8 +18,8 @@ of the west third, stream FIFO macros in two rows in the east 40%, and the
 
 **Status: not signed off.** Run 6 reached GDS with timing met in the functional
 mode at every corner; the open items (slew on the test-mode net, IR drop at the
-FIFO macros, the shift-mode reset paths, wire-delay correlation and slack loss)
-stand in `signoff/pending`, each with its figure and cause.
+FIFO macros, wire-delay correlation and slack loss) stand in `signoff/pending`,
+each with its figure and cause.
 
 ## Targets and results
 
@@ -27,10 +27,10 @@ stand in `signoff/pending`, each with its figure and cause.
 |---|---|---|---|
 | setup, func, SS/TT/FF, extracted | 0 ps at 904 ps | +8.9 / +170.0 / +233.8 ps | signoff run 6, commit fb4645a |
 | hold, func, SS/TT/FF, extracted | 0 ps | +1.4 / +2.0 / +1.0 ps | signoff run 6 |
-| setup and hold, shift | 0 ps | -3.80 ns from `reg_rst_n` through the test bypass; constraint fixed after the run | signoff run 6 |
+| setup and hold, shift | 0 ps | -3.80 ns from `reg_rst_n` through the test bypass in the whole run; met at every corner once the shift SDC holds both resets inactive | signoff run 6, then `--only timing` on commit 7937fd4 |
 | slew | Liberty limits | 69 clock-gate test-enable pins over, worst 1.334 ns | signoff run 6 |
 | static IR drop | at most 2% per rail | 3.76% VDD, 4.05% VSS | signoff run 6 |
-| DRC (router), LVS | clean | 0 router violations, LVS pass | run 6, signoff run 6 |
+| routing, DRC, LVS | clean | routing, DRC (76 of 378 windows, as the command samples) and LVS pass | signoff run 6 |
 | symbol cycles, workload | at most 13,616 | 13,239 | bench, signoff run 6 |
 | bench runs passing | 12 of 12 | 12 of 12 | signoff run 6 |
 | lines and branches covered | 90% each | 100% and 99.6% | signoff run 6 |
@@ -41,7 +41,7 @@ stand in `signoff/pending`, each with its figure and cause.
 | SLVT share | at most 32% of instances | 2.5% | run 6, checks/slvt_share.tcl |
 | estimated against extracted delay | 90% of nets over 20 um within 10% | 18.2% | run 6, checks/wire_delay |
 | slack lost from clock tree to route | at most 60 ps per endpoint | 158.6 ps worst, 492 endpoints over (scan inputs) | run 6, checks/slack_loss.py |
-| port registers from mean clock arrival | 30 ps | -20.4 to +39.3 ps at SS (flow's extraction) | run 6 |
+| port registers from mean clock arrival | 30 ps | signoff clocks check passes; the flow's own report gave -20.4 to +39.3 ps at SS | signoff run 6 |
 | scan shift through all chains | 17 of 17 | 17 of 17 on the final netlist | checks/scan_shift |
 | no unknown control output after reset | none | none, RTL and final netlist | checks/reset_x |
 
