@@ -35,6 +35,11 @@ GDS, on commit fb4645a, then ``--only timing`` again after the shift SDC change
    * - exceptions
      - fail: one hold false path of the shift SDC without its own comment,
        fixed in commit 8bf4f9a
+   * - rtl
+     - fail: all 179 outputs and 15,253 of 17,906 register next states differ
+       from the RTL over random cycles, first at the ``sync_cell`` stages
+   * - goals
+     - pass (``bench_symbol_cycles`` 13,239 against 13,616)
 
 The lines that decided the next steps:
 
@@ -56,3 +61,11 @@ the fix is a denser grid over the FIFO rows. The shift-mode misses ran from
 ``reg_rst_n`` through the synchronizer bypass to flop D pins, which a shifting
 flop does not use. The shift SDC now holds both resets inactive, as the test
 program does, and the re-run of the timing group passed every slack item.
+
+The ``rtl`` check failed on every output while the netlist-to-netlist proof and
+the gate-level bench passed. Its list of unproved points starts at the
+synchronizer stages, which the RTL builds from kit flops with only an inverted
+output, so the comparison starts from different reset values. That points at the
+kit flops inside ``sync_cell`` rather than at the logic, and the next RTL change
+is a behavioural ``sync_cell`` whose two stages the flow maps without an inverter
+between them. It was not tried in this session.

@@ -18,8 +18,9 @@ of the west third, stream FIFO macros in two rows in the east 40%, and the
 
 **Status: not signed off.** Run 6 reached GDS with timing met in the functional
 mode at every corner; the open items (slew on the test-mode net, IR drop at the
-FIFO macros, wire-delay correlation and slack loss) stand in `signoff/pending`,
-each with its figure and cause.
+FIFO macros, the RTL-to-netlist comparison, wire-delay correlation and slack
+loss) stand in `signoff/pending`, each with its figure and cause. `runs/signoff.csv`
+holds the figures of that whole run, whose shift-mode slack was fixed afterwards.
 
 ## Targets and results
 
@@ -30,6 +31,7 @@ each with its figure and cause.
 | setup and hold, shift | 0 ps | -3.80 ns from `reg_rst_n` through the test bypass in the whole run; met at every corner once the shift SDC holds both resets inactive | signoff run 6, then `--only timing` on commit 7937fd4 |
 | slew | Liberty limits | 69 clock-gate test-enable pins over, worst 1.334 ns | signoff run 6 |
 | static IR drop | at most 2% per rail | 3.76% VDD, 4.05% VSS | signoff run 6 |
+| final netlist against the RTL (signoff rtl) | match | fails: all outputs differ over random cycles (see signoff/pending); equiv and gate-level bench pass | signoff run 6 |
 | routing, DRC, LVS | clean | routing, DRC (76 of 378 windows, as the command samples) and LVS pass | signoff run 6 |
 | symbol cycles, workload | at most 13,616 | 13,239 | bench, signoff run 6 |
 | bench runs passing | 12 of 12 | 12 of 12 | signoff run 6 |
