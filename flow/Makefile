@@ -137,14 +137,18 @@ $(FLOW_BUILD)/5_dplace.odb: $(FLOW_STAMPS)/dplace.md5
 		$(addprefix --lef ,$(IMAGE_LEFS)) --out $(FLOW_REPORTS)/5_dplace.png)
 
 # Settings of the back end. The setup margins fall from 60 ps after the tree
-# to 20 ps after global route. Hold repair keeps 10 ps at both corners.
+# to 20 ps after global route. Hold margins fall too, so that a later stage
+# repairs only what its better parasitics show clearly short, not what moved
+# by a few ps: 10 ps at the tree (on the placement and on a global-route
+# estimate), 5 ps after global route, 2 ps in the ECO round on the extraction
+# that sign-off also uses.
 CTS_SETUP_MARGIN_PS ?= 60
 CTS_HOLD_MARGIN_PS ?= 10
 CTS_REPAIR_TNS ?= 20
 CTS_PORT_SKEW_PS ?= 22
 CTS_GATE_SKEW_PS ?= 10
 GRT_SETUP_MARGIN_PS ?= 20
-GRT_HOLD_MARGIN_PS ?= 10
+GRT_HOLD_MARGIN_PS ?= 5
 GRT_LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 BACKEND_INPUTS = $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(SDC_FILE) $(RC_TABLE) $(FLOW_TECH)/manifest.md5
 
@@ -152,12 +156,14 @@ BACKEND_INPUTS = $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(
 CTS_INPUTS = $(FLOW_BUILD)/5_dplace.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(BACKEND_INPUTS) flow/layout_image.py
 
 $(FLOW_STAMPS)/cts.md5: $(FLOW_BUILD)/5_dplace.odb FLOW_FORCE
-	$(call stamp,$(CTS_INPUTS),$(CTS_SETUP_MARGIN_PS) $(CTS_HOLD_MARGIN_PS) $(CTS_REPAIR_TNS) $(CTS_PORT_SKEW_PS) $(CTS_GATE_SKEW_PS))
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETUP_MARGIN_PS) $(CTS_HOLD_MARGIN_PS) $(CTS_REPAIR_TNS) $(CTS_PORT_SKEW_PS) $(CTS_GATE_SKEW_PS) \
+		$(GRT_LAYER_ADJUSTMENTS))
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/cts.md5
 	$(call run_logged,6_cts,CTS_SETUP_MARGIN_PS=$(CTS_SETUP_MARGIN_PS) CTS_HOLD_MARGIN_PS=$(CTS_HOLD_MARGIN_PS) \
 		CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) CTS_PORT_SKEW_PS=$(CTS_PORT_SKEW_PS) \
-		CTS_GATE_SKEW_PS=$(CTS_GATE_SKEW_PS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl)
+		CTS_GATE_SKEW_PS=$(CTS_GATE_SKEW_PS) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS)" \
+		$(OPENROAD_RUN) $(FLOW_SCRIPTS)/cts.tcl)
 	$(call run_logged,6_cts_image,$(PYTHON_EXE) flow/layout_image.py --def $(FLOW_BUILD)/6_cts.def \
 		$(addprefix --lef ,$(IMAGE_LEFS)) --mark '^(clkbuf|clkload|delaybuf|macro_clock_buffer|port_clock_delay|gate_clock_delay|clk_root|reg_clk_root)' \
 		--out $(FLOW_REPORTS)/6_cts.png)
@@ -184,7 +190,7 @@ $(FLOW_BUILD)/8_drt.odb: $(FLOW_STAMPS)/drt.md5
 # ECO round on the routed database: repair of what the extracted timing
 # still misses at either corner, incremental routing, and extraction again
 ECO_SETUP_MARGIN_PS ?= 5
-ECO_HOLD_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 2
 ECO_INPUTS = $(FLOW_BUILD)/8_drt.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(BACKEND_INPUTS)
 
 $(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/8_drt.odb FLOW_FORCE

@@ -344,6 +344,35 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_dont_use $dont_use
 detailed_placement
 optimize_mirroring
+
+# Hold once more on global-route parasitics, before the snapshot. In run 9
+# the placement estimate left 316 endpoints a few ps above the hold margin
+# that global route put a few ps below it. The global-route stage gave each
+# a hold cell, which cost 60 to 147 ps of setup slack at the slow corner on
+# 317 endpoints, all after this stage. So this stage routes globally, repairs
+# hold on those parasitics with the same margin, and routes incrementally
+# once more for what the new cells moved. The routes are not kept: the next
+# stage routes again from this placement.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+puts "Global-route estimate, before its hold repair:"
+puts [join [slack_lines] \n]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    set_dont_use $dont_use
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "Global-route estimate after hold pass $pass:"
+    puts [join [slack_lines] \n]
+}
+
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -7,8 +7,16 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set out $::env(OUT_DIR)
 
-# extracted parasitics of the routed block at every corner
+# extracted parasitics of the routed block at every corner. The SDC's port
+# budgets count from the mean clock arrival, so the SPEF comes before the
+# SDC; a load that the SDC sets is timed wrongly until the SPEF is read
+# again, so it is read once more after. (Read the other way round, run 9's
+# ECO took the scan-in budgets from a tree without wires and repaired 10 ps
+# more hold than the routed figure asked for.)
 set spef $out/8_drt.spef
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
 read_constraints
 foreach corner $corners {
     read_spef -corner $corner $spef
