@@ -896,8 +896,14 @@ tree, 40 ps for global routing's wires against the placement estimates, and
 20 ps for detailed routing and extraction. The clock-tree margin also bounds the
 slack that any endpoint may lose from the clock tree to extracted routing.
 
-Hold is timed at SS and FF with 8 ps of uncertainty, and hold repair at the clock
-tree and at global route keeps 10 ps more.
+Hold is timed at SS and FF with 8 ps of uncertainty. Hold repair keeps a margin
+on top that falls by stage: 10 ps at the clock tree, on the placement estimate
+and again on a global-route estimate made in the same stage; 5 ps at global
+route; 2 ps in the ECO round, which times the extraction that sign-off uses. A
+hold cell is one delay cell at least, and costs 60 ps or more of setup at SS on
+every path behind it, so hold is repaired before the clock-tree snapshot on the
+best estimate that stage can make, and a later stage repairs only what its
+better parasitics show clearly short (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -969,8 +975,8 @@ post-tree repair keeps 60 ps of setup margin on top.
 Hold. In the kit's FF Liberty an LVT SDFHx1 changes QN no sooner than 26.8 ps
 after its clock, or 25.5 ps with the early derate. A flop that feeds the next one
 directly (a scan input, a synchronizer, a pipeline copy) must cover the 8 ps of
-hold uncertainty and the 10 ps hold margin, which leaves at most 7.5 ps for the
-skew and the capturing flop's hold time of a few ps. In run 6 every one of the
+hold uncertainty and the clock tree's 10 ps hold margin, which leaves at most
+7.5 ps for the skew and the capturing flop's hold time of a few ps. In run 6 every one of the
 7,233 scan hops that needed hold cells ran between two leaves. The chains are
 therefore reordered once the tree exists: each chain keeps its flops, grouped by
 leaf net, and the groups follow one another from the latest arrival to the

@@ -131,3 +131,15 @@ hold slack at FF where the stage times it, area is standard-cell area.
      -
      - 77,492 (clock tree)
      - 12,444
+   * - 12
+     - 6f4c44c (before the commit, same content)
+     - clock tree and global route on run 9's placement, hold repaired on a
+       global-route estimate before the snapshot
+       (runs/r12_hold_before_snapshot.rst)
+     - +22.0 (global route)
+     - 0
+     - +5.1 (FF, global route)
+     - 0
+     -
+     - 65,888 (global route)
+     - 11,261
