@@ -106,79 +106,52 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A new cell can take the access points of a pin next to it whose net is not
-# touched otherwise: run 13's first ECO round stopped 3 minutes into detailed
-# routing with DRT-1231 on the SE pin of a flop beside a new hold buffer.
-# The signal nets of the cells that touch a new, resized or moved cell (its
-# box grown by one row and 1 um to each side) are therefore routed again too.
-set grow_x [$block getDbUnitsPerMicron]
-set grow_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $grow_x}] [expr {[$box yMin] - $grow_y}] \
-        [expr {[$box xMax] + $grow_x}] [expr {[$box yMax] + $grow_y}]]
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set near 0
-    foreach grown $boxes {
-        lassign $grown x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            incr neighbour_nets
-        }
-    }
+# The detailed router can stop with DRT-1231 on a pin of a net that the ECO
+# did not touch (run 13: u_sort_network.g_stage[1].g_level[1].records_q[45]_reg/SE,
+# scan-enable net scan_enable_0_116_out, 3 minutes into routing). Such a net is
+# routed again from its guides once its wires are gone, but not in the session
+# that stopped: a second detailed_route there kept 77 violations of the broken
+# first pass through 64 iterations. So this stage starts again in a new session
+# with the named pins in ECO_ACCESS_PINS, whose nets lose their wires here, at
+# most three sessions in all.
+set access_pins [expr {[info exists ::env(ECO_ACCESS_PINS)] ? $::env(ECO_ACCESS_PINS) : {}}]
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
+foreach pin $access_pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "ECO: no instance for pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: no net on pin $pin" }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+    puts "ECO: $pin had no access point in session [expr {$session - 1}], net [$net getName] is routed again"
 }
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: $changed new, resized or moved cells, [dict size $nets] nets to route again, $neighbour_nets of them on neighbouring cells"
+puts "ECO: $changed new, resized or moved cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
-# Should the router still find a pin without an access point, the wires of
-# that pin's net are destroyed as well and the router runs again, up to three
-# times. Any other error stops the stage.
 set drc_report $reports/9_eco_drc.rpt
-for {set round 1} {1} {incr round} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || ![llength $pins] || $round >= 3} {
-        write_stage 9_eco_failed
-        error "ECO routing stopped: $message"
+file delete $drc_report
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] { lappend pins $pin }
+    if {$message ne "DRT-1231" || ![llength $pins] || $session >= 3} {
+        error "ECO routing stopped in session $session: $message"
     }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst_name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "ECO routing: no instance for pin $pin" }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        dict set nets [$net getName] $net
-        puts "ECO: $pin has no access point, net [$net getName] is routed again"
+    puts "ECO: session $session stopped with DRT-1231 on [join $pins {, }]; starting session [expr {$session + 1}]"
+    set ::env(ECO_ACCESS_PINS) [lsort -unique [concat $access_pins $pins]]
+    set ::env(ECO_SESSION) [expr {$session + 1}]
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr}]} {
+        puts "ECO: session [expr {$session + 1}] failed"
+        exit 1
     }
+    exit 0
 }
 set violations 0
 if {[file exists $drc_report]} {
@@ -204,5 +177,5 @@ set clock_lines [clock_report $reports/9_eco_clocks.txt]
 set electrical_after [electrical_violations $reports/9_eco_electrical_after.txt]
 write_summary 9_eco eco.tcl [concat [list "before the ECO:"] $before [list "after the ECO: as above" \
     "slew, capacitance and fanout violations $electrical_after" \
-    "cells new, resized or moved $changed, nets routed again [dict size $nets], router runs $round, router violations $violations"] \
+    "cells new, resized or moved $changed, nets routed again [dict size $nets], router session $session, router violations $violations"] \
     $clock_lines]
