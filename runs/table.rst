@@ -143,3 +143,26 @@ hold slack at FF where the stage times it, area is standard-cell area.
      -
      - 65,888 (global route)
      - 11,261
+   * - 13
+     - 6f4c44c, ECO stage of 349ba2e
+     - GDS from a clean checkout, hold repaired before the clock-tree
+       snapshot, ECO stage in a second session (runs/r13_release_flow.rst)
+     - +25.9
+     - 0
+     - +6.0 (SS), +2.1 (FF)
+     - 0
+     - 0 router violations
+     - 65,815
+     - 11,254
+   * - 14
+     - 349ba2e
+     - whole sign-off of run 13 in the same ``make signoff``
+       (runs/r14_signoff.rst): SIGNOFF OPEN, open rtl (``tool:``); own
+       slack-loss check 12 endpoints over 60 ps
+     - +25.9
+     - 0
+     - +7.9 (SS), +2.1 (FF)
+     - 0
+     - 0
+     - 65,815
+     - 11,254
