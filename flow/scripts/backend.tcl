@@ -42,6 +42,27 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Hold repair after the clock-tree snapshot (global route and the ECO round).
+# repair_timing -hold inserts one buffer type throughout, the one with the most
+# hold delay per area among those it may use: HB4xp67, about 75 ps at SS, for a
+# miss of a few ps. After the snapshot that delay comes straight off the setup
+# slack of its path, and such cells were the cause of every endpoint of run 14
+# that lost more than the clock-tree margin. Here only the smallest delay cell
+# is offered (HB1xp67: 13 to 15 ps at FF, 22 to 28 ps at SS, from the kit's
+# Liberty); a larger miss takes several of them.
+proc repair_hold_after_snapshot {hold_margin} {
+    set small [lsearch -all -inline $::hold_cells HB1xp67_*]
+    if {[llength $small] == 0} {
+        error "no HB1xp67 cell in the hold cell list"
+    }
+    set others {BUF*_ASAP7_75t_* HB2xp67_* HB3xp67_* HB4xp67_*}
+    unset_dont_use $small
+    set_dont_use $others
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    unset_dont_use {BUF*_ASAP7_75t_*}
+    set_dont_use $::dont_use
+}
+
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -74,9 +74,7 @@ if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {$hold_miss} {
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-    set_dont_use $dont_use
+    repair_hold_after_snapshot $hold_margin
 }
 
 # Only new and resized cells move: the others are locked while the placer runs.

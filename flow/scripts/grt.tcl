@@ -38,9 +38,7 @@ global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -verbose
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -setup_margin 0 -verbose
-set_dont_use $dont_use
+repair_hold_after_snapshot $::env(GRT_HOLD_MARGIN_PS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_repair_timing.rpt
