@@ -124,7 +124,11 @@ def on_macro(name, timing, macros):
 
 
 def origin_group(text):
-    return re.sub(r"^\d+ (\w+?)s? ", r"\1 ", re.sub(r" \(.*\)$", "", text))
+    """The origin without its count, example cell and plural, so that "1 hold
+    cell added ..." and "2 hold cells added ..." fall in one group."""
+    text = re.sub(r" \(.*\)$", "", text)
+    text = re.sub(r"^\d+ ", "", text)
+    return re.sub(r"\bcells\b", "cell", text)
 
 
 def mode_lines(mode, before, routed, margin, top, macros):
