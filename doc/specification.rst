@@ -899,11 +899,15 @@ slack that any endpoint may lose from the clock tree to extracted routing.
 Hold is timed at SS and FF with 8 ps of uncertainty. Hold repair keeps a margin
 on top that falls by stage: 10 ps at the clock tree, on the placement estimate
 and again on a global-route estimate made in the same stage; 5 ps at global
-route; 2 ps in the ECO round, which times the extraction that sign-off uses. A
-hold cell is one delay cell at least, and costs 60 ps or more of setup at SS on
-every path behind it, so hold is repaired before the clock-tree snapshot on the
-best estimate that stage can make, and a later stage repairs only what its
-better parasitics show clearly short (run 12).
+route; 2 ps in the ECO round, which times the extraction that sign-off uses.
+OpenROAD's hold repair inserts one cell type throughout, the one with the most
+hold delay per area that it may use, HB4xp67 here (about 75 ps at SS), and each
+such cell costs 60 ps or more of setup at SS on every path behind it. So hold
+is repaired before the clock-tree snapshot on the best estimate that stage can
+make (run 12), a later stage repairs only what its better parasitics show
+clearly short, and after the snapshot the repair may use HB1xp67 alone (13 to
+15 ps at FF, 22 to 28 ps at SS), so that a small miss costs a small part of the
+setup slack (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -1094,8 +1098,9 @@ stage depends on a checksum of its outputs.
    * - ``hold_cells``
      - HB1xp67 to HB4xp67 and BUFx2, RVT and LVT
      - The ``*xp*`` pattern bars the HB delay cells. Hold repair at the clock
-       tree, at global route and in the ECO frees exactly this list for the hold
-       step and bars it again afterwards.
+       tree frees exactly this list for the hold step and bars it again
+       afterwards; at global route and in the ECO round it frees HB1xp67 alone
+       and bars every other buffer for that step.
    * - ``tie_hi``, ``tie_lo``
      - TIEHIx1 (pin H) and TIELOx1 (pin L), RVT
      - Used by synthesis and by the tie repair at the clock tree, which gives

@@ -166,3 +166,26 @@ hold slack at FF where the stage times it, area is standard-cell area.
      - 0
      - 65,815
      - 11,254
+   * - 15
+     - 2abc795
+     - GDS from a clean checkout on a new machine, hold repaired after the
+       clock-tree snapshot with HB1xp67 only (runs/r15_release_flow.rst)
+     - +28.0
+     - 0
+     - +8.0 (SS), +2.0 (FF)
+     - 0
+     - 0 router violations
+     - 65,813
+     - 11,253
+   * - 16
+     - 2abc795
+     - whole sign-off of run 15 in the same ``make signoff``
+       (runs/r16_signoff.rst): SIGNOFF OPEN, open rtl (``tool:``); own
+       slack-loss check 1 endpoint over 60 ps in each mode
+     - +25.6
+     - 0
+     - +4.9 (SS), +2.0 (FF)
+     - 0
+     - 0
+     - 65,813
+     - 11,253

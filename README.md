@@ -5,24 +5,26 @@ one 100 MHz carrier at 30 kHz subcarrier spacing. For every OFDM symbol it sorts
 up to 16 layers of allocation descriptors by start subcarrier, sweeps each
 layer's 3,276 subcarriers four per cycle, and sends each subcarrier the next RE of
 the highest-priority stream that covers it, or zero. It is one flat block on
-ASAP7 at 1105.92 MHz with 20 SRAM macros, 65,815 placed cells and a die of
+ASAP7 at 1105.92 MHz with 20 SRAM macros, 65,813 placed cells and a die of
 260.28 x 130.14 um.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run 13: descriptor macros along the north
+The picture is the routed block of run 15: descriptor macros along the north
 edge of the west third, stream FIFO macros in two rows in the east 40%, and the
 15 x 15 um keep-out at 40% of the width, crossed only by M6 and above.
 
-**Status: not signed off.** Run 13 is the block built from a clean checkout to
-GDS, with the ECO stage, and run 14 its hand-off views, the project's own checks
-and the sign-off command, in one `make signoff`. Every check of the sign-off command passes on
-its figures except `rtl`, which stays open under a `tool:` row: the command
-cannot match registers that the netlist stores in inverted phase, and
-`checks/rtl_equiv` proves the RTL against the final netlist instead (35,093
-points, all proved). The row was tried again with sign-off 1.6d and gives the
-same result. Of the own scripts, only the slack lost from the clock tree to
-routing misses its target, now on 12 (func) and 14 (shift) endpoints instead of 317. See Open items.
+**Status: not signed off.** Run 15 is the block built from a clean checkout of
+commit 2abc795 to GDS, with the ECO stage, and run 16 its hand-off views, the
+project's own checks and the sign-off command, in one `make signoff` on that
+commit. Every check of the sign-off command passes on its figures except `rtl`,
+which stays open under a `tool:` row: the command cannot match registers that
+the netlist stores in inverted phase, and `checks/rtl_equiv` proves the RTL
+against the final netlist instead (35,093 points, all proved). The row was
+tried again in run 16 and gives the same result. Of the own scripts, only the
+slack lost from the clock tree to routing misses its target: one endpoint in
+each mode loses more than 60 ps (87.8 ps, 317 endpoints in run 9), and in shift
+mode 64 clock-gate test-enable pins are not compared. See Open items.
 
 **RTL freeze** is at commit c248910, with one change since (832d260, the
 behavioural synchronizer), listed in the specification with its reason. The
@@ -30,13 +32,13 @@ outline is fixed at 260.28 x 130.14 um (2:1).
 
 ## Targets and results
 
-| Target | Limit | Runs 13 and 14 | Where |
+| Target | Limit | Runs 15 and 16 | Where |
 |---|---|---|---|
-| setup, func, SS / TT / FF, extracted | 0 ps at 904 ps | +25.9 / +155.3 / +196.9 ps | sign-off, slack |
-| hold, func, SS / TT / FF | 0 ps | +7.9 / +5.1 / +2.1 ps | sign-off, slack |
-| setup and hold, shift, every corner | 0 ps | setup +729.3 ps, hold +2.1 ps worst | sign-off, slack |
-| slew, capacitance | Liberty limits | 0 pins over; worst slew 295 ps of 320 | sign-off, electrical |
-| clock slew at TT, port registers from the mean | 60 ps; 45.2 ps | 36.4 ps; 24.8 ps at SS | sign-off, clocks |
+| setup, func, SS / TT / FF, extracted | 0 ps at 904 ps | +25.6 / +137.8 / +182.6 ps | sign-off, slack |
+| hold, func, SS / TT / FF | 0 ps | +4.9 / +8.0 / +2.0 ps | sign-off, slack |
+| setup and hold, shift, every corner | 0 ps | setup +729.4 ps, hold +2.0 ps worst | sign-off, slack |
+| slew, capacitance | Liberty limits | 0 pins over; worst slew 301 ps of 320 | sign-off, electrical |
+| clock slew at TT, port registers from the mean | 60 ps; 45.2 ps | 36.5 ps; 24.5 ps at SS | sign-off, clocks |
 | static IR drop | at most 2% per rail | 0.91% VDD, 0.69% VSS (6.4 mV) | sign-off, ir |
 | routing, DRC, LVS | clean | 0 router violations, 0 opens or shorts; DRC 0 (258 rules); LVS pass | sign-off |
 | final netlist against the RTL | match | sign-off `rtl` open (`tool:` row); `checks/rtl_equiv`: 35,093 of 35,093 points proved | sign-off, own check |
@@ -45,19 +47,19 @@ outline is fixed at 260.28 x 130.14 um (2:1).
 | symbol cycles, workload | at most 13,616 | 13,239 | sign-off, bench |
 | bench runs; lines and branches covered | 12 of 12; 90% each | 12 of 12; 100% and 99.6% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off |
-| synthesized cells | at most 100,000 (about 50,000 planned) | 57,098; 65,815 placed after the tree and repair | sign-off, size |
-| power, workload at TT | reported | 163 mW, 142 mW of it in the SRAM macros | sign-off, power |
+| synthesized cells | at most 100,000 (about 50,000 planned) | 57,098; 65,813 placed after the tree and repair | sign-off, size |
+| power, workload at TT | reported | 163 mW; the check's instance table puts 109.9 mW in the 20 SRAM macros, of 131.0 mW over all instances (run 16) | sign-off, power |
 | starting utilization | 53% | 52.8% (56.6% routed) | floorplan check |
 | SLVT share | at most 32% of instances | 2.5% | checks/slvt_share.tcl |
-| estimated against extracted delay | 90% of nets over 20 um within 10% | 91.1% of 6,291 (global-route estimate, stage delay; placement estimate 85.7%) | checks/wire_delay |
-| slack lost from clock tree to routing | at most 60 ps per endpoint, each mode | 12 endpoints over in func and 14 in shift, worst 125.4 ps (run 9: 317, 147.1 ps) | checks/slack_loss.py |
+| estimated against extracted delay | 90% of nets over 20 um within 10% | 91.3% of 6,300 (global-route estimate, stage delay; placement estimate 85.5%) | checks/wire_delay |
+| slack lost from clock tree to routing | at most 60 ps per endpoint, each mode | 1 endpoint over in each mode, worst 87.8 ps; 64 test-enable pins not compared in shift (run 14: 12 and 14, 125.4 ps; run 9: 317) | checks/slack_loss.py |
 | scan shift through all chains | 17 of 17 | 17 of 17 on the final netlist | checks/scan_shift |
 | no unknown control output after reset | none | none, RTL and final netlist | checks/reset_x |
 | floorplan and scan targets | 24 checks | 24 of 24 on the final database | checks/floorplan_check.tcl |
-| hand-off views against the database | pins, size, timing within 1 and 3 ps | pass, worst 1.37 ps | checks/view_check.tcl |
+| hand-off views against the database | pins, size, timing within 1 and 3 ps | pass, worst 1.36 ps | checks/view_check.tcl |
 
-The sign-off figures are those of `make signoff` in runs 13 and 14
-(runs/r13_release_flow.rst, runs/r14_signoff.rst), recorded in `runs/signoff.csv`.
+The sign-off figures are those of `make signoff` in runs 15 and 16
+(runs/r15_release_flow.rst, runs/r16_signoff.rst), recorded in `runs/signoff.csv`.
 
 Figures come from the runs recorded in `runs/`, whose table names the commit of
 each. The sign-off figures are those of `runs/signoff.csv`.
@@ -77,45 +79,51 @@ Each stands in `signoff/pending` with its figure and cause.
   reset. The inversion is the flow's choice: the kit's scan flops have only an
   inverted output, and synthesis stores each register inverted so that the
   inversion folds into the logic ahead of it instead of leaving an inverter on
-  each output (about 10,000 cells). Sign-off 1.6d, tried again in run 14, gives
-  the same result.
-- Slack lost from the clock tree to routing (own check). 12 of 34,949 endpoints in func and 14 in
-  shift lose more than the 60 ps clock-tree margin, worst 125.4 ps. Ten of the
-  func ones sit behind the 10 hold cells still added after the clock-tree
-  snapshot (4 at global route, 6 in the ECO round); two are FIFO macro write-data
-  inputs that lose 60.1 and 62.8 ps in wire alone, an estimate on the macro's
-  typical-only view. Three attempts were made: chains in clock order (run 9,
-  from 492 to 317 endpoints), a 25 ps hold margin at the tree (run 11, dropped:
-  14,548 hold cells and -22.2 ps of setup), and hold repaired on a global-route
-  estimate before the snapshot with hold margins falling by stage and the ECO
-  round reading the SPEF before the SDC (runs 12 and 13, from 317 to 12). What
-  limits it now: a hold miss of a few ps found after the snapshot still costs a
-  whole delay cell, 60 to 170 ps of setup at SS on every path behind it.
+  each output (about 10,000 cells). Sign-off 1.6d, tried again in runs 14 and
+  16, gives the same result.
+- Slack lost from the clock tree to routing (own check). One of 34,949
+  endpoints in func, and the same one in shift, loses more than the 60 ps
+  clock-tree margin: the scan input
+  `u_sort_network.g_stage[3].g_level[2].records_q[138]_reg/SI`, 87.8 ps, behind
+  the two HB1xp67 hold cells that the ECO round gave it for a -16.2 ps hold
+  miss after detailed routing; its routed slack is +133.4 ps. In shift mode the
+  check also fails because the 64 clock-gate test-enable pins are not compared
+  (no clock reaches them once the `test_mode` case is lifted). Four attempts
+  were made: chains in clock order (run 9, from 492 to 317 endpoints), a 25 ps
+  hold margin at the tree (run 11, dropped: 14,548 hold cells and -22.2 ps of
+  setup), hold repaired on a global-route estimate before the snapshot (runs 12
+  and 13, from 317 to 12), and hold repair after the snapshot with the smallest
+  delay cell only (run 15, from 12 to 1). What limits it now: a hold miss
+  found after detailed routing that is larger than one HB1xp67 cell's delay
+  still puts two or more of them on the path, and the 64 test-enable pins
+  that the shift-mode comparison cannot time.
 
-Weaknesses found and left as they are in run 13: 2,853 hold cells remain, above
-the few hundred aimed at, mostly on short paths between leaves 60 ps apart and
-at the SRAM inputs; hold at FF is +2.1 ps, the ECO round's 2 ps margin; the ECO
-round's detailed router stops on a pin without access point (DRT-1231) on an
-untouched net, which the stage now handles by starting a new session, at a cost
-of about 25 minutes; the abstract leaves the monitor no way out of the keep-out
-(doc/integration.rst); the own shift-mode slack comparison lifts the
-`test_mode` case, because OpenSTA passes no clock through a clock gate whose
-test enable is constant, and leaves out the 64 clock-gate test-enable pins that
-no clock then reaches. The shift-mode origin summary of `checks/slack_loss.py` counts
-the hold-cell line twice (its endpoint count is right).
+Weaknesses found and left as they are in run 15: 2,851 hold cells remain
+(2,830 of them HB4xp67 from the clock-tree stage), above the few hundred aimed
+at, mostly on short paths between leaves 60 ps apart and at the SRAM inputs;
+hold at FF is +2.0 ps, the ECO round's 2 ps margin; the ECO round's detailed
+router stops on a pin without access point (DRT-1231) on an untouched net, the
+same scan-enable pin in runs 13 and 15, which the stage handles by starting a
+new session, at a cost of about 30 minutes; the abstract leaves the monitor no
+way out of the keep-out (doc/integration.rst); the own shift-mode slack
+comparison lifts the `test_mode` case, because OpenSTA passes no clock through
+a clock gate whose test enable is constant, and leaves out the 64 clock-gate
+test-enable pins that no clock then reaches.
 
 ## Release
 
-The current release run is run 13 and its sign-off, run 14
-(runs/r13_release_flow.rst, runs/r14_signoff.rst): a clean clone built with
-`make signoff NUM_THREADS=8` in an empty environment. The clone was made at
-4bee455 and built through placement, then pulled to 6f4c44c (changes from the
-clock-tree stage on) and, after two failed ECO rounds, to d0f3e48 and 349ba2e,
-which change only the ECO script; make rebuilt from the stage whose inputs
-changed each time. The commits after 349ba2e change no input of the flow or of
-the checks (records, README, pending reasons). Its verdict is SIGNOFF OPEN
-(26 checks passed, `rtl` open under its `tool:` row), and make fails on the own
-slack-loss check, so `--release` was not run.
+The current release run is run 15 and its sign-off, run 16
+(runs/r15_release_flow.rst, runs/r16_signoff.rst): a clean clone of commit
+2abc795 built with `make signoff NUM_THREADS=8` in an empty environment on a
+machine with an empty build folder, every stage on that one commit. The
+commits after 2abc795 change the grouping of the slack-loss summary
+(`checks/slack_loss.py`, same verdict and endpoint list on run 16's files) and
+records, README and pending reasons, and no input of the flow. Its verdict is
+SIGNOFF OPEN (27 checks passed, `rtl` open under its `tool:` row), and make
+fails on the own slack-loss check, so `--release` was not run.
+
+Run 13 and its sign-off, run 14, were the release run before it
+(runs/r13_release_flow.rst, runs/r14_signoff.rst).
 
 Release 1.0 was commit 53912ba with run 9 and its sign-off, run 10
 (runs/r09_closure_flow.rst, runs/r10_signoff.rst), also SIGNOFF OPEN.
