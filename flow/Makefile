@@ -194,13 +194,15 @@ $(FLOW_BUILD)/8_drt.odb: $(FLOW_STAMPS)/drt.md5
 # still misses at either corner, incremental routing, and extraction again
 ECO_SETUP_MARGIN_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 8
+# a second ECO round when hold after the first is under this (release 1.1: +5 ps at sign-off)
+ECO_HOLD_TARGET_PS ?= 6
 ECO_INPUTS = $(FLOW_BUILD)/8_drt.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(BACKEND_INPUTS)
 
 $(FLOW_STAMPS)/eco.md5: $(FLOW_BUILD)/8_drt.odb FLOW_FORCE
-	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS))
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_TARGET_PS))
 
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/eco.md5
-	$(call run_logged,9_eco,ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	$(call run_logged,9_eco,ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
 		$(OPENROAD_RUN) $(FLOW_SCRIPTS)/eco.tcl)
 
 # fill, the final database, DEF and netlists, and the picture

@@ -2,7 +2,13 @@
 source $::env(FLOW_SCRIPTS)/backend.tcl
 source $::env(FLOW_SCRIPTS)/extract.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
-read_db $::env(OUT_DIR)/8_drt.odb
+# Round 1 starts from the routed database. When the extraction after it still
+# shows hold under ECO_HOLD_TARGET_PS, round 2 starts from round 1's database
+# (ECO_INPUT, ECO_ROUND), at most two rounds in all.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_drt"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_db $::env(OUT_DIR)/$input.odb
+puts "ECO: round $round from $input"
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set out $::env(OUT_DIR)
@@ -13,7 +19,7 @@ set out $::env(OUT_DIR)
 # again, so it is read once more after. (Read the other way round, run 9's
 # ECO took the scan-in budgets from a tree without wires and repaired 10 ps
 # more hold than the routed figure asked for.)
-set spef $out/8_drt.spef
+set spef $out/$input.spef
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
@@ -50,7 +56,7 @@ puts [join $before \n]
 if {!$setup_miss && !$hold_miss && !$electrical} {
     file copy -force $spef $out/9_eco.spef
     write_stage 9_eco
-    write_summary 9_eco eco.tcl [list "no repair needed, database unchanged"]
+    write_summary 9_eco eco.tcl [list "round $round: no repair needed, database unchanged"]
     exit
 }
 
@@ -256,5 +262,39 @@ set clock_lines [clock_report $reports/9_eco_clocks.txt]
 set electrical_after [electrical_violations $reports/9_eco_electrical_after.txt]
 write_summary 9_eco eco.tcl [concat [list "before the ECO:"] $before [list "after the ECO: as above" \
     "slew, capacitance and fanout violations $electrical_after" \
-    "cells new, resized or moved $changed, nets routed again [dict size $nets], router session $session, router violations $violations"] \
+    "round $round: cells new, resized or moved $changed, nets routed again [dict size $nets], router session $session, router violations $violations"] \
     $clock_lines]
+
+# Round 2. Hold repair splits a driver's net, and the loads left on the old
+# net keep its extracted wire until it is routed again: in run 20 a descriptor
+# macro's addr_in[2] lost 8.9 ps so (its driver's load fell from 3.7 to 1.5 fF
+# once the new cell on its other load was routed), and hold at FF ended at
+# +3.8 ps against the 8 ps margin. When the new extraction shows hold under
+# ECO_HOLD_TARGET_PS, a second round repairs from it in a new session. Round 1's
+# database and reports are kept as 9_eco_round1*; if round 2 fails, they stand.
+set hold_target $::env(ECO_HOLD_TARGET_PS)
+set worst_hold {}
+foreach corner $corners {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $corner min]]
+    if {$worst_hold eq "" || $worst < $worst_hold} { set worst_hold $worst }
+}
+if {$round == 1 && $worst_hold < $hold_target} {
+    puts [format "ECO: worst hold %.1f ps after round 1 is under the target of %s ps; round 2 follows" $worst_hold $hold_target]
+    set kept {}
+    foreach path [concat [list $out/9_eco.odb $out/9_eco.spef] [glob -nocomplain $reports/9_eco*]] {
+        set copy [regsub {9_eco} $path 9_eco_round1]
+        file copy -force $path $copy
+        dict set kept $copy $path
+    }
+    set ::env(ECO_INPUT) 9_eco_round1
+    set ::env(ECO_ROUND) 2
+    set ::env(ECO_SESSION) 1
+    set ::env(ECO_ACCESS_PINS) {}
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/eco.tcl >@ stdout 2>@ stderr} message]} {
+        puts "ECO: round 2 failed ($message); round 1's database and reports stand"
+        foreach path [glob -nocomplain $reports/9_eco*] {
+            if {![string match *9_eco_round1* $path]} { file delete -force $path }
+        }
+        dict for {copy path} $kept { file copy -force $copy $path }
+    }
+}
