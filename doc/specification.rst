@@ -1080,6 +1080,19 @@ make (run 12), and after the snapshot the repair may use HB1xp67 alone (13 to
 15 ps at FF, 22 to 28 ps at SS), so that a small miss costs a small part of the
 setup slack (run 15).
 
+The ECO round repairs on its own extraction, but a net that its repair splits
+is timed on estimated parasitics until it is routed again. In run 20 a hold
+cell on one load of a descriptor macro's address register took the long wire
+off that register's output net, and the macro's ``addr_in[2]`` went from
++12.7 ps to +3.8 ps at FF after the round, which had reported +8.0 ps (run
+24). So when the round's new extraction shows hold under 6 ps (+5 ps at
+sign-off and 1 ps for the difference between the two timers), the ECO stage
+runs a second round from it. In release 1.1 that round repairs with
+``repair_timing`` as the first one does; run 24 shows that this cannot reach
+such an endpoint, since ``repair_timing`` times the nets it tries on the same
+estimate, and run 27 tries a round that gives each endpoint under the margin
+HB1xp67 cells of its own at the pin, as many as its setup slack pays.
+
 .. list-table::
    :header-rows: 1
 

@@ -267,3 +267,51 @@ hold slack at FF where the stage times it, area is standard-cell area.
      - 0
      - 66,178
      - 11,317
+   * - 24
+     - f16e76c and 7ed7953, on run 20's databases
+     - ECO stage alone, second round with ``repair_timing`` and the pin-level
+       repair tried (runs/r24_eco_second_round.rst): ``repair_timing`` adds
+       nothing where its estimate misses
+     - +21.2
+     - 0
+     - +3.8
+     -
+     - 0 router violations
+     - 66,179
+     - 11,317
+   * - 25
+     - f16e76c, clean checkout
+     - release 1.1: the flow to GDS (runs/r25_release_flow.rst); the first
+       start was stopped in the ECO stage for want of memory, the second
+       rebuilt from that stage
+     - +22.6
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations
+     - 65,878
+     - 11,287
+   * - 26
+     - f16e76c, clean checkout
+     - release 1.1: whole sign-off of run 25 (runs/r26_signoff.rst): SIGNOFF
+       OPEN, open rtl (``tool:``); own slack-loss check 3 endpoints over 60 ps
+       in each mode
+     - +23.4
+     - 0
+     - +4.45 (SS +20.9)
+     - 0
+     - 0
+     - 65,878
+     - 11,287
+   * - 27
+     - f16e76c, 7ed7953 from the ECO stage, second clean checkout
+     - second build of the release commit, equal to run 25 through the ECO
+       round's first round; pin-level second round
+       (runs/r27_second_build.rst), not signed off
+     - +22.6
+     - 0
+     - +8.0
+     - 0
+     - 0 router violations
+     - 65,884
+     - 11,287
