@@ -63,6 +63,62 @@ proc repair_hold_after_snapshot {hold_margin} {
     set_dont_use $::dont_use
 }
 
+# Hold repair pin by pin, on the parasitics that are loaded (the ECO round's
+# second round, on its own extraction). repair_timing times a net that it has
+# tried and undone on estimated parasitics, and in run 20's ECO round that
+# estimate put a descriptor macro's addr_in[2] at +12.7 ps at FF where the
+# extraction read +3.8 ps, so its repair ended without a cell there. Here each
+# endpoint under the margin at any corner gets HB1xp67 cells of its own,
+# placed at the pin, one for each 12 ps missing (13 to 15 ps at FF), as many
+# as its setup slack at the first corner pays at 50 ps each (22 to 28 ps at
+# SS for a small load, more on a long wire). Returns the number of cells; with dry_run 1 it only reports.
+proc repair_hold_at_pins {hold_margin setup_margin {dry_run 0}} {
+    set cell [lindex [lsearch -all -inline $::hold_cells HB1xp67_ASAP7_75t_R] 0]
+    if {$cell eq ""} { error "no HB1xp67_ASAP7_75t_R in the hold cell list" }
+    set short {}
+    foreach corner $::corners {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                              -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+            set pin [get_property $path_end endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path_end slack]
+            if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+                dict set short $name [list $pin $slack]
+            }
+        }
+    }
+    set count 0
+    dict for {name entry} $short {
+        lassign $entry pin hold
+        set setup_paths [find_timing_paths -path_delay max -scenes [lindex $::corners 0] -to $pin]
+        set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+        set wanted [expr {int(ceil(($hold_margin - $hold) / 12.0))}]
+        set paid [expr {int(floor(($setup - $setup_margin) / 50.0))}]
+        set cells [expr {min($wanted, $paid, 3)}]
+        puts [format "hold at pin: %s hold %.1f ps setup %.1f ps, %d of %d cells" $name $hold $setup $cells $wanted]
+        if {$cells < 1 || $dry_run} {
+            incr count [expr {max($cells, 0)}]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        for {set i 0} {$i < $cells} {incr i} {
+            set net [get_nets -of_objects $pin]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+                -location [list [microns $x] [microns $y]] \
+                -buffer_name hold_pin -net_name net_hold_pin
+            incr count
+        }
+    }
+    puts "hold at pins: [dict size $short] endpoints under $hold_margin ps, $count HB1xp67 cells"
+    return $count
+}
+
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

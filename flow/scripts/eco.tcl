@@ -80,7 +80,11 @@ if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {$hold_miss} {
-    repair_hold_after_snapshot $hold_margin
+    if {$round == 1} {
+        repair_hold_after_snapshot $hold_margin
+    } else {
+        repair_hold_at_pins $hold_margin $setup_margin
+    }
 }
 
 # Only new and resized cells move: the others are locked while the placer runs.
@@ -270,7 +274,9 @@ write_summary 9_eco eco.tcl [concat [list "before the ECO:"] $before [list "afte
 # macro's addr_in[2] lost 8.9 ps so (its driver's load fell from 3.7 to 1.5 fF
 # once the new cell on its other load was routed), and hold at FF ended at
 # +3.8 ps against the 8 ps margin. When the new extraction shows hold under
-# ECO_HOLD_TARGET_PS, a second round repairs from it in a new session. Round 1's
+# ECO_HOLD_TARGET_PS, a second round repairs from it in a new session, pin by
+# pin on that extraction (repair_hold_at_pins), since repair_timing's own view
+# of the nets it tries is the estimate that missed. Round 1's
 # database and reports are kept as 9_eco_round1*; if round 2 fails, they stand.
 set hold_target $::env(ECO_HOLD_TARGET_PS)
 set worst_hold {}
