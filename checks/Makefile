@@ -113,3 +113,21 @@ hold-census:
 	if [ $$status -ne 0 ] && ! grep -q '^hold_census: FAIL' $(HOLD_CENSUS)/hold_census.log; then \
 		tail -5 $(HOLD_CENSUS)/hold_census.log; echo "hold_census: FAIL (exit $$status)"; fi; \
 	exit $$status
+
+# Cells that the ECO round added, and the ECO hold cells in series in front of
+# each pin that they drive (release 1.1: at most one HB1xp67 per endpoint)
+ECO_CELLS ?= $(CHECKS)/eco_cells
+ECO_CELLS_BEFORE ?= build/flow/8_drt.odb
+ECO_CELLS_ODB ?= build/flow/9_eco.odb
+ECO_CELLS_PER_PIN ?= 1
+
+.PHONY: eco-cells
+eco-cells:
+	@mkdir -p $(ECO_CELLS)
+	@CHECK_BEFORE_ODB=$(ECO_CELLS_BEFORE) CHECK_ODB=$(ECO_CELLS_ODB) CHECK_REPORT=$(ECO_CELLS)/eco_cells.txt \
+		ECO_CELLS_PER_PIN=$(ECO_CELLS_PER_PIN) timeout 600 $(OPENROAD) -no_init -no_splash -exit checks/eco_cells.tcl \
+		> $(ECO_CELLS)/eco_cells.log 2>&1; status=$$?; \
+	sed -n '/^# Generated/,$$p' $(ECO_CELLS)/eco_cells.log | grep -v '^  [^ ]* [A-Z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]*$$'; \
+	if [ $$status -ne 0 ] && ! grep -q '^eco_cells: FAIL' $(ECO_CELLS)/eco_cells.log; then \
+		tail -5 $(ECO_CELLS)/eco_cells.log; echo "eco_cells: FAIL (exit $$status)"; fi; \
+	exit $$status
