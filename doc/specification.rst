@@ -1166,12 +1166,13 @@ Structure
 2. The macro clock pins are taken off the net, and the builder makes one tree
    per clock from LVT BUFx12f, with BUFx8 leaves and clock wires estimated on
    M5. Clock nets are routed on M4 to M7. The builder evens out the load of
-   its leaf nets with dummy loads, cells whose outputs drive nothing. Where it
-   takes a BUFx8 for one, the stage makes it an INVx1 (0.64 fF of input for
-   0.88 fF): a BUFx8 spends a buffer's internal power at every clock edge,
-   and release 1.1's 352 such dummy loads drew 0.52 mW (run 26), 1.49 uW each
-   against 0.07 uW for an INVx1. On run 25's tree database the swap left the
-   spread of the register clock arrivals unchanged to 0.1 ps at SS and FF.
+   its leaf nets with dummy loads, cells whose outputs drive nothing; where it
+   takes a BUFx8 for one, the BUFx8 stays. Release 1.1's 352 such dummy loads
+   drew 0.52 mW (run 26), 1.49 uW each against 0.07 uW for an INVx1. Made
+   INVx1 in the tree stage (run 28), they moved the register clock spread by
+   0.1 ps, but the stage's setup and hold repair took another course: 2,658
+   hold cells against 2,300 and +18.1 ps of setup at global route against
+   +23.7 ps, so the swap was taken out.
 3. A BUFx12f goes right at each clock pin (``clk`` south, ``reg_clk`` north) to
    drive the trunk, because the SDC drives the clock ports with a BUFx2.
 4. Each macro gets a BUFx12f at its clock pins, first on the parent net of its

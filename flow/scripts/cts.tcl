@@ -76,23 +76,13 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list {BUFx8_ASAP7_75t_L BUFx12f
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # Dummy loads. The builder evens out the load of its leaf nets with cells
-# whose outputs drive nothing (clkload*, CTS-0207). Where a net wants about
-# 0.9 fF more it takes a BUFx8 from the buffer list, which spends a buffer's
-# internal power at every clock edge to be a load: in release 1.1's sign-off
-# (run 26) its 352 BUFx8 dummy loads drew 0.52 mW of the workload's 163.45 mW,
-# 1.49 uW each, where an INVx1 dummy load drew 0.07 uW. Each such BUFx8
-# becomes an INVx1_ASAP7_75t_L, 0.64 fF of input for 0.88 fF, at the same
-# origin (the inverter is narrower). On run 25's tree database this left the
-# spread of the register clock arrivals unchanged to 0.1 ps at SS and FF.
-set dummy_master [lindex [get_lib_cells */INVx1_ASAP7_75t_L] 0]
-set dummy_loads 0
-foreach inst [$block getInsts] {
-    if {[string match clkload* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx8_ASAP7_75t_L"} {
-        replace_cell [get_cells [$inst getName]] $dummy_master
-        incr dummy_loads
-    }
-}
-puts "Dummy loads changed from BUFx8 to INVx1: $dummy_loads"
+# whose outputs drive nothing (clkload*, CTS-0207); where a net wants about
+# 0.9 fF more it takes a BUFx8. In release 1.1's sign-off (run 26) its 352
+# BUFx8 dummy loads drew 0.52 mW of 163.45 mW. They stay BUFx8: swapped to
+# INVx1 here (run 28) the register clock spread moved by 0.1 ps, but the
+# stage's setup and hold repair that follows took another course (setup -35.6
+# ps at the tree against +10.2 ps, 2,658 hold cells against 2,300), and global
+# route closed at +18.1 ps against run 25's +23.7 ps.
 
 # Root buffers at the clock pins
 foreach clock {clk reg_clk} {

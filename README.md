@@ -225,7 +225,7 @@ The project needs the machine's installed tools and nothing else:
 | `sim/` | simulation models of the 1R1W macro and the kit clock gate for the project's own simulations |
 | `constraints/` | SDCs for the `func` and `shift` modes |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, driven by `flow/Makefile`, and the fitted RC table |
-| `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, RTL against netlist in inverted phase, view models, RC fit, delay correlation, slack lost from the clock tree, SLVT share |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift, four-state reset, RTL against netlist in inverted phase, view models, RC fit, delay correlation, slack lost from the clock tree, SLVT share, the ECO round's cells per pin; and the hold-cell census and power breakdown, run by hand |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, RC table report, design review, verification |
 | `runs/` | the run table and a record of each run that decided something |
