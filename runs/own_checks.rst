@@ -89,3 +89,9 @@ the repository and are not kept.
        does not exist; run 15's final database with the extraction of detailed
        routing, which lacks the ECO round's nets
      - ``FAIL: no hold cells``; ``cannot read``; ``has no parasitics``
+   * - ``checks/eco_cells.tcl`` (``make -f checks/Makefile eco-cells``)
+     - release 1.1's global-route database (run 25's ``7_grt.odb``) against its
+       detailed placement (``5_dplace.odb``), so that the tree stage's hold
+       cells stand as the new cells
+     - ``eco_cells: FAIL``, 6 pins with two new hold cells in series (the
+       limit is one)

@@ -315,3 +315,50 @@ hold slack at FF where the stage times it, area is standard-cell area.
      - 0 router violations
      - 65,884
      - 11,287
+   * - 28
+     - e6d3b2b, clean checkout
+     - INVx1 dummy loads in the tree stage; cut off with its machine in the
+       ECO stage (runs/r28_dummy_loads.rst): the tree stage's repair took
+       another course, swap taken out
+     - +18.1 (global route)
+     -
+     - +8.5 (global route)
+     - 0
+     - 0 router violations
+     - 66,151 (global route)
+     -
+   * - 29
+     - f16e76c, run 25's layout
+     - sign-off's ``rtl`` check alone, tried again (runs/r29_rtl_retry.rst):
+       the same result
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 30
+     - 6c60ad0, clean checkout
+     - release 1.1.1: the flow to GDS (runs/r30_release_flow.rst), equal to
+       runs 25 and 27 through the ECO round's first round; pin-level second
+       round
+     - +22.6
+     - 0
+     - +8.0
+     - 0
+     - 0 router violations
+     - 65,884
+     - 11,287
+   * - 31
+     - 6c60ad0, clean checkout
+     - release 1.1.1: whole sign-off of run 30 (runs/r31_signoff.rst): SIGNOFF
+       OPEN, open rtl (``tool:``); hold +8.0 ps; own slack-loss check 3
+       endpoints over 60 ps in each mode
+     - +23.4
+     - 0
+     - +8.0 (SS +20.9)
+     - 0
+     - 0
+     - 65,884
+     - 11,287

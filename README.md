@@ -5,26 +5,26 @@ one 100 MHz carrier at 30 kHz subcarrier spacing. For every OFDM symbol it sorts
 up to 16 layers of allocation descriptors by start subcarrier, sweeps each
 layer's 3,276 subcarriers four per cycle, and sends each subcarrier the next RE of
 the highest-priority stream that covers it, or zero. It is one flat block on
-ASAP7 at 1105.92 MHz with 20 SRAM macros, 65,878 placed cells (run 25) and a
+ASAP7 at 1105.92 MHz with 20 SRAM macros, 65,884 placed cells (run 30) and a
 die of 260.28 x 130.14 um.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run 25 (release 1.1): descriptor macros along the north
+The picture is the routed block of run 30 (release 1.1.1): descriptor macros along the north
 edge of the west third, stream FIFO macros in two rows in the east 40%, and the
 15 x 15 um keep-out at 40% of the width, with the monitor's corridor on M6 and
 M7 running from it to the south edge.
 
-**Status: not signed off.** The current release is 1.1 (commit f16e76c,
-runs 25 and 26), built and signed off by one `make signoff NUM_THREADS=8` from a
-clean checkout of that commit (started twice in the same clone: the first
-start was stopped by the kernel for want of memory in the ECO stage, and the
-second rebuilt from that stage; runs/r25_release_flow.rst). Its sign-off gives
-SIGNOFF OPEN with 27 checks passed and only `rtl` open under its `tool:` row,
-as release 1.0.1 did, with setup +23.4 ps at SS and hold +4.45 ps at FF,
-0.55 ps below the +5 ps that release 1.1 aims at. The own slack-loss check
-fails with 3 endpoints, so make ends with an error and `--release` was not
-run. See Open items.
+**Status: not signed off.** The current release is 1.1.1 (commit 6c60ad0,
+runs 30 and 31), built and signed off by one `make signoff NUM_THREADS=8` from
+a clean checkout of that commit on a new machine, in 98 minutes
+(runs/r30_release_flow.rst, runs/r31_signoff.rst). Its sign-off gives SIGNOFF
+OPEN with 27 checks passed and only `rtl` open under its `tool:` row, as
+releases 1.0.1 and 1.1 did, with setup +23.4 ps at SS and hold +8.0 ps at FF,
+which meets the +5 ps that release 1.1 aims at (release 1.1: +4.45 ps). The own
+slack-loss check fails with the same 3 endpoints as release 1.1, so make ends
+with an error and `--release` was not run. The clock tree, the hold-cell count
+and the power aim are missed as well. See Open items.
 
 **RTL freeze** is at commit c248910, with one change since (832d260, the
 behavioural synchronizer), listed in the specification with its reason. The
@@ -32,44 +32,45 @@ outline is fixed at 260.28 x 130.14 um (2:1).
 
 ## Targets and results
 
-| Target | Limit | Release 1.0.1 (runs 15, 16) | Release 1.1 (runs 25, 26) | Where |
-|---|---|---|---|---|
-| setup, func, SS / TT / FF, extracted | 0 ps at 904 ps; release 1.1: +20.6 ps at SS | +25.6 / +137.8 / +182.6 ps | +23.4 / +128.8 / +178.6 ps | sign-off, slack |
-| hold, func, SS / TT / FF | 0 ps; release 1.1: +5 ps | +4.9 / +8.0 / +2.0 ps | +20.9 / +15.4 / +4.45 ps (missed) | sign-off, slack |
-| setup and hold, shift, every corner | 0 ps; release 1.1: hold +5 ps | setup +729.4 ps, hold +2.0 ps worst | setup +744.5 ps, hold +4.45 ps worst (missed) | sign-off, slack |
-| slew, capacitance | Liberty limits | 0 pins over; worst slew 301 ps of 320 | 0 pins over; worst slew 286 ps of 320 | sign-off, electrical |
-| clock slew at TT, port registers from the mean | 60 ps; 45.2 ps | 36.5 ps; 24.5 ps at SS | 30.2 ps; 18.6 ps at SS | sign-off, clocks |
-| `clk` skew at SS, routed | 40 ps | 64.7 ps | 45.2 ps (37.1 ps at FF), missed | flow report, 9_eco |
-| `clk` latest insertion at SS, routed | 300 ps | 361.7 ps | 321.0 ps, missed | flow report, 9_eco |
-| hold cells in the final netlist | 1,200 | 2,851 | 2,368 (2,298 HB4xp67 from the tree, 68 HB1xp67), missed | checks/hold_census.tcl |
-| ECO round | one router session, at most one HB1xp67 per endpoint | two sessions (DRT-1231) | two rounds, one router session each: 66 HB1xp67 for 69 endpoints, then 1 | flow log, 9_eco |
-| static IR drop | at most 2% per rail | 0.91% VDD, 0.69% VSS (6.4 mV) | 0.92% VDD, 0.69% VSS (6.4 mV) | sign-off, ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 opens or shorts; DRC 0 (258 rules); LVS pass | 0 router violations; DRC pass; LVS pass | sign-off |
-| final netlist against the RTL | match | sign-off `rtl` open (`tool:` row); `checks/rtl_equiv`: 35,093 of 35,093 points proved | sign-off `rtl` open (`tool:` row, 179 outputs and 15,223 of 17,925 next states differ); `checks/rtl_equiv` pass | sign-off, own check |
+| Target | Limit | Release 1.1 (runs 25, 26) | Release 1.1.1 (runs 30, 31) | Where |
+| --- | --- | --- | --- | --- |
+| setup, func, SS / TT / FF, extracted | 0 ps at 904 ps; release 1.1: +20.6 ps at SS | +23.4 / +128.8 / +178.6 ps | +23.4 / +128.8 / +178.6 ps | sign-off, slack |
+| hold, func, SS / TT / FF | 0 ps; release 1.1: +5 ps | +20.9 / +15.4 / +4.45 ps (missed) | +20.9 / +15.4 / +8.0 ps | sign-off, slack |
+| setup and hold, shift, every corner | 0 ps; release 1.1: hold +5 ps | setup +744.5 ps, hold +4.45 ps worst (missed) | setup +744.5 ps, hold +8.0 ps worst | sign-off, slack |
+| slew, capacitance | Liberty limits | 0 pins over; worst slew 286 ps of 320 | 0 pins over; worst slew 286 ps of 320 | sign-off, electrical |
+| clock slew at TT, port registers from the mean | 60 ps; 45.2 ps | 30.2 ps; 18.6 ps at SS | 30.2 ps; 18.6 ps at SS | sign-off, clocks |
+| `clk` skew at SS, routed | 40 ps | 45.2 ps (37.1 ps at FF), missed | 45.2 ps (37.1 ps at FF), missed | flow report, 9_eco |
+| `clk` latest insertion at SS, routed | 300 ps | 321.0 ps, missed | 321.0 ps, missed | flow report, 9_eco |
+| hold cells in the final netlist | 1,200 | 2,368 (2,298 HB4xp67 from the tree, 68 HB1xp67), missed | 2,374 (2,298 HB4xp67 from the tree, 74 HB1xp67), missed | checks/hold_census.tcl |
+| ECO round | one router session, at most one HB1xp67 per endpoint | two rounds, one router session each: 66 HB1xp67 for 69 endpoints, then 1 | two rounds, one router session each: 66 HB1xp67 for 69 endpoints, then 7 at 7 pins; one per pin, 73 on 73 (checks/eco_cells.tcl) | flow log, 9_eco |
+| static IR drop | at most 2% per rail | 0.92% VDD, 0.69% VSS (6.4 mV) | 0.92% VDD, 0.69% VSS (6.4 mV) | sign-off, ir |
+| routing, DRC, LVS | clean | 0 router violations; DRC pass; LVS pass | 0 router violations; DRC pass; LVS pass | sign-off |
+| final netlist against the RTL | match | sign-off `rtl` open (`tool:` row, 179 outputs and 15,223 of 17,925 next states differ); `checks/rtl_equiv` pass | sign-off `rtl` open (`tool:` row, the same points differ); `checks/rtl_equiv` pass, 35,093 points | sign-off, own check |
 | netlist against synthesis, gate-level bench | match | pass | pass | sign-off, equiv and gatesim |
 | die area | 33,872 to 33,873 um2 | 33,872.8 um2 | 33,872.8 um2 | sign-off, goals |
 | symbol cycles, workload | at most 13,616 | 13,239 | 13,239 | sign-off, bench |
-| bench runs; lines and branches covered | 12 of 12; 90% each | 12 of 12; 100% and 99.6% | 12 of 12; pass | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | pass | sign-off |
-| synthesized cells | at most 100,000 (about 50,000 planned) | 57,098; 65,813 placed | 57,098; 65,878 placed, 473 of them spare cells | sign-off, size |
-| power, workload at TT | reported; release 1.1: below 163.0 mW | 163.0 mW | 163.45 mW (missed) | sign-off, power |
-| starting utilization | 53% | 52.8% (56.6% routed) | 52.85% (56.66% routed) | floorplan check |
-| SLVT share | at most 32% of instances | 2.5% | 2.8% | checks/slvt_share.tcl |
-| estimated against extracted delay | 90% of nets over 20 um within 10% | 91.3% of 6,300 | 91.1% of 6,377 (placement estimate 84.6%) | checks/wire_delay |
-| slack lost from clock tree to routing | at most 60 ps per endpoint, each mode | 1 endpoint over in each mode, worst 87.8 ps | 3 endpoints over in each mode, worst 77.6 ps: two scan inputs behind one ECO HB1xp67 (over 590 ps of routed slack) and one FIFO macro write-data pin on its wire (macro estimate), missed | checks/slack_loss.py |
+| bench runs; lines and branches covered | 12 of 12; 90% each | 12 of 12; pass | 12 of 12; pass | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | pass | pass | sign-off |
+| synthesized cells | at most 100,000 (about 50,000 planned) | 57,098; 65,878 placed, 473 of them spare cells | 57,098; 65,884 placed, 473 of them spare cells | sign-off, size |
+| power, workload at TT | reported; release 1.1: below 163.0 mW | 163.45 mW (missed) | 163.45 mW (missed) | sign-off, power |
+| starting utilization | 53% | 52.85% (56.66% routed) | 52.85% (56.66% routed) | floorplan check |
+| SLVT share | at most 32% of instances | 2.8% | 2.8% | checks/slvt_share.tcl |
+| estimated against extracted delay | 90% of nets over 20 um within 10% | 91.1% of 6,377 (placement estimate 84.6%) | 91.1% of 6,377 (placement estimate 84.6%) | checks/wire_delay |
+| slack lost from clock tree to routing | at most 60 ps per endpoint, each mode | 3 endpoints over in each mode, worst 77.6 ps: two scan inputs behind one ECO HB1xp67 (over 590 ps of routed slack) and one FIFO macro write-data pin on its wire (macro estimate), missed | 3 endpoints over in each mode, worst 77.6 ps, the same as release 1.1, missed | checks/slack_loss.py |
 | scan shift through all chains | 17 of 17 | 17 of 17 | 17 of 17 | checks/scan_shift |
 | no unknown control output after reset | none | none, RTL and final netlist | none, RTL and final netlist | checks/reset_x |
-| floorplan and scan targets | every check | 24 of 24 | 34 of 34 on the final database | checks/floorplan_check.tcl |
-| hand-off views against the database | pins, size, timing within 1 and 3 ps | pass, worst 1.36 ps | pass, worst 1.10 ps | checks/view_check.tcl |
+| floorplan and scan targets | every check | 34 of 34 on the final database | 34 of 34 on the final database | checks/floorplan_check.tcl |
+| hand-off views against the database | pins, size, timing within 1 and 3 ps | pass, worst 1.10 ps | pass, worst 1.10 ps | checks/view_check.tcl |
 
 Power is an estimate that rests on the macros' typical-only models. The sign-off
-check's instance table gives 131.0 mW for run 16 and 131.5 mW for run 20, and
+check's instance table gives 131.45 mW for run 31 (131.0 mW for run 16), and
 the command adds 32.0 mW, the statement of work's allowance for the macros
-(1.5 mW per 1R1W and 2.0 mW per 256x64 macro); the breakdown is in the
-specification. The figures of release 1.0.1 are those of runs 15 and 16
+(16 x 1.5 mW per 1R1W and 4 x 2.0 mW per 256x64 macro): 131.45 + 32.00 =
+163.45 mW, as `checks/power_breakdown.py` confirms from run 31's report. The
+breakdown is in the specification. The figures of release 1.0.1 are those of runs 15 and 16
 (runs/r15_release_flow.rst, runs/r16_signoff.rst); run 20's sign-off ran with
-`--record`; release 1.1's sign-off (run 26) ran with `--record` after it, so
-`runs/signoff.csv` now holds run 26's figures (163.45 mW).
+`--record`; the sign-offs of releases 1.1 (run 26) and 1.1.1 (run 31) ran with
+`--record` after it, so `runs/signoff.csv` now holds run 31's figures.
 
 ## Open items
 
@@ -88,10 +89,10 @@ Each stands in `signoff/pending` with its figure and cause.
   inversion folds into the logic ahead of it instead of leaving an inverter on
   each output. Stored in the RTL's phase, the flat synthesis of commit 2abc795
   has 72,440 cells instead of 57,098, and 15,253 of the 15,342 more are
-  inverters. Sign-off 1.6d, tried again in runs 14 and 16, gives the same
-  result.
-- Slack lost from the clock tree to routing (own check). In release 1.1
-  (run 26), 3 endpoints in each mode lose more than the 60 ps clock-tree
+  inverters. Sign-off 1.6d, tried again in runs 14, 16, 20, 26, 29 (the check
+  alone) and 31, gives the same result.
+- Slack lost from the clock tree to routing (own check). In release 1.1.1
+  (run 31), as in release 1.1 (run 26), 3 endpoints in each mode lose more than the 60 ps clock-tree
   margin, worst 77.6 ps: two scan inputs behind one HB1xp67 from the ECO round,
   each with over 590 ps of routed slack, and one FIFO macro write-data pin on
   its wire, timed on the macro's estimate (run 20: 29; release 1.0.1: 1). The
@@ -99,25 +100,24 @@ Each stands in `signoff/pending` with its figure and cause.
   `test_mode` in both modes and that 6 reset pins are held in shift by the case
   on `rst_n` and `reg_rst_n`, and it fails on any other endpoint that the two
   modes do not share.
-- Hold at sign-off: +4.45 ps at FF in both modes, against the +5 ps that
-  release 1.1 aims at, on a FIFO macro's write mask. The ECO round's first
-  round leaves +4.5 ps after routing, and its second round (`repair_timing`)
-  cannot reach such endpoints, because it times the nets that it tries on the
-  estimate that missed (runs 24 and 25). Three attempts: hold margins of 8 ps
-  after the snapshot (run 20, +3.8 ps), a second ECO round (run 25, +4.45 ps),
-  and a pin-level second round (run 27, +8.0 ps in the flow's timing on the
-  same database, commit 7ed7953, kept as `runs/r27_eco_pins.patch`; not in
-  release 1.1 and not signed off).
+- Hold at sign-off is met in release 1.1.1: +8.0 ps at FF in both modes
+  (run 31), against +4.45 ps in release 1.1. The ECO stage's second round now
+  puts one HB1xp67 at each endpoint pin under its 8 ps margin on its own
+  extraction, where `repair_timing` reached only what its estimate showed
+  (runs 24 to 27); `checks/eco_cells.tcl` finds one ECO cell per pin. The
+  figure rests on two ECO rounds, each a full router pass.
 - Clock tree (own figures, `clock_tree` row). Release 1.1's `clk` tree spreads
   45.2 ps at SS after routing, against 40 ps, and its latest register is at
   321.0 ps, against 300 ps (run 15: 64.7 ps and 361.7 ps). The specification
   shows that the tree's structure gives a mean near 300 ps, so the latest
-  register needs one stage less on every path. Three attempts: the macro
+  register needs one stage less on every path. Release 1.1.1 has the same
+  tree (run 30). Three attempts: the macro
   buffers taken off the leaves' parent nets and the gates resized to ICGx4
   (kept, run 20), a stage taken out under the gates (run 19, dropped), and taps
   moved up the tree for the macro offsets (run 19, dropped).
-- Hold cells (own figure, `hold_cells` row): 2,368 in release 1.1 against 1,200
-  (run 20: 2,668; run 15: 2,851). The census finds 1,348 of its 2,362 chains
+- Hold cells (own figure, `hold_cells` row): 2,374 in release 1.1.1 (run 30;
+  release 1.1: 2,368) against 1,200 (run 20: 2,668; run 15: 2,851). The
+  census finds 1,349 of its 2,368 chains
   not needed on the routed extraction, so the tree stage's 10 ps margin on its
   own global-route estimate over-repairs. The macro offsets of 70 ps at SS
   that would remove most of the macro-input cells were not reached: the tap
@@ -125,12 +125,19 @@ Each stands in `signoff/pending` with its figure and cause.
   taps up the register tree made the registers under them late (run 19).
   Attempts: hold repaired on the global-route estimate alone (run 20), macro
   taps (runs 19 and 20), chain heads beside the mean (run 20).
-- Power: 163.45 mW in release 1.1 against the aim of less than 163.0 mW
-  (release 1.0.1: 163.0 mW). The spare cells and the tree's taps and ICGx4
-  gates added about 0.5 mW in run 20, and the 300 fewer hold cells of release
-  1.1 did not take it back. No attempt aimed at power alone.
+- Power (own aim, `power_target` row): 163.45 mW in releases 1.1 and 1.1.1
+  (runs 26 and 31) against the aim of less than 163.0 mW (release 1.0.1:
+  163.0 mW). Against run 16 the clock buffers (+0.15 mW, the tree plan's
+  taps), clock nets (+0.15 mW), registers with the 86 spare flops (+0.12 mW),
+  gates and other logic (+0.02 mW) draw more. One attempt: the tree builder's
+  352 BUFx8 dummy loads, 0.52 mW, made INVx1 in the tree stage (run 28); the
+  stage's repair then took another course (358 more hold cells, setup at
+  global route +18.1 ps against +23.7 ps), and the swap was taken out.
 
-Weaknesses found and left as they are in release 1.1: the tree stage takes 35
+Weaknesses found and left as they are in release 1.1.1: the tree stage's setup
+and hold repair is sensitive to small changes upstream, so that a 0.1 ps change
+of the tree (run 28's dummy loads) changed its hold cells by 358 and its setup
+at the tree from +10.2 to -35.6 ps; the tree stage takes 17 to 35
 minutes, because its hold repair on the global-route estimate stalls for
 hundreds of iterations on macro inputs that it cannot repair; the ECO stage's
 second round runs a router pass over the whole block even for one cell, and
@@ -148,8 +155,23 @@ descriptor write-data pins lost up to 90 ps that way).
 | 1.0 | 53912ba | 9 (flow) and 10 (sign-off) | SIGNOFF OPEN (26 checks passed, `rtl` open under its `tool:` row), and the own slack-loss check failed with 317 endpoints over 60 ps |
 | 1.0.1 | 2abc795 | 15 (flow) and 16 (sign-off) | SIGNOFF OPEN (27 checks passed, `rtl` open under its `tool:` row), and the own slack-loss check failed with 1 endpoint over 60 ps in each mode |
 | 1.1 | f16e76c | 25 (flow) and 26 (sign-off), from a clean checkout; run 27 a second build | SIGNOFF OPEN (27 checks passed, `rtl` open under its `tool:` row); hold +4.45 ps against +5 ps; own slack-loss check failed with 3 endpoints over 60 ps |
+| 1.1.1 | 6c60ad0 | 30 (flow) and 31 (sign-off), from a clean checkout on a new machine | SIGNOFF OPEN (27 checks passed, `rtl` open under its `tool:` row); hold +8.0 ps; own slack-loss check failed with 3 endpoints over 60 ps |
 
-Release 1.1 is the current one. Run 25 built a clean clone of commit f16e76c
+Release 1.1.1 is the current one. Run 30 built a clean clone of commit 6c60ad0
+with `make signoff NUM_THREADS=8` on a new machine, in an empty environment
+with an empty build folder, beside the specification's lock, in one start of
+98 minutes; every stage ran on that one commit, and run 31 is the sign-off
+part of the same command (runs/r30_release_flow.rst, runs/r31_signoff.rst).
+Its databases equal those of runs 25 and 27 file for file from synthesis
+through the ECO stage's first round, a third build of the same flow inputs on
+a third machine. It differs from release 1.1 in the ECO stage's second round
+alone, which repairs hold pin by pin. A build of commit e6d3b2b before it (run
+28, with INVx1 dummy loads) was cut off when its machine was shut down, and
+its files are gone; that change was taken out in 6c60ad0. The commit after
+6c60ad0 adds the records and documents and the figures of `signoff/pending`'s
+rows; it changes no input of the flow or of the own checks.
+
+Release 1.1 is commit f16e76c. Run 25 built a clean clone of commit f16e76c
 with `make signoff NUM_THREADS=8`, in an empty environment with an empty build
 folder, beside the specification's lock, and every stage ran on that one
 commit. The first start was stopped by the kernel for want of memory in the
@@ -160,9 +182,9 @@ same database as before. Run 26 is the sign-off part of that command
 (runs/r25_release_flow.rst, runs/r26_signoff.rst). Run 27 is a second clean
 build of the same commit: its databases equal run 25's file for file from
 synthesis through the ECO stage's first round, so the flow repeats at 8
-threads. The commits after f16e76c add the records and documents; none changes
-an input of the flow (the pin-level ECO round of run 27 is kept as a patch in
-`runs/`). Make fails on the own slack-loss check, so `--release` was not run.
+threads. Commit 5918a32 after it adds the records and documents; the next ones
+lead to release 1.1.1 (the pin-level ECO round of run 27 is also kept as a
+patch in `runs/`). Make fails on the own slack-loss check, so `--release` was not run.
 
 Release 1.0.1 is commit 2abc795. Run 15 built a clean clone of it
 with `make signoff NUM_THREADS=8`, in an empty environment on a machine with an
