@@ -43,7 +43,7 @@ views: final
 # Every group runs even when an earlier one fails; make fails at the end.
 checks: final views
 	status=0; \
-	$(MAKE) -k -f checks/Makefile checks reset-x-netlist view-check rtl-equiv eco-cells \
+	$(MAKE) -k -f checks/Makefile checks reset-x-netlist view-check mode-sdc rtl-equiv eco-cells \
 		ODB=build/flow/final.odb NETLIST_ODB=build/flow/final.odb || status=1; \
 	$(MAKE) -k -f checks/correlation.mk correlation SLVT_ODB=build/flow/final.odb || status=1; \
 	exit $$status

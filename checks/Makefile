@@ -72,6 +72,23 @@ $(VIEW_CHECK)/routed_ss.txt: $(VIEW_CHECK_ODB) $(wildcard $(VIEWS_DIR)/rem_top_s
 	@$(VIEW_CHECK_ENV) VIEW_CHECK_PART=routed timeout 1800 $(OPENROAD) -no_init -no_splash -exit checks/view_check.tcl \
 		> $(VIEW_CHECK)/routed.log 2>&1 || { tail -5 $(VIEW_CHECK)/routed.log; echo "view-check: FAIL (routed session)"; exit 1; }
 
+# Each mode's SDC as the views hand it over: every register gets a clock edge,
+# and every endpoint is constrained, in OpenSTA on the final database
+MODE_SDC_ODB ?= build/flow/final.odb
+MODE_SDC_MODES = func shift
+
+.PHONY: mode-sdc
+mode-sdc: $(foreach mode,$(MODE_SDC_MODES),$(CHECKS)/mode_sdc_$(mode).txt)
+
+$(CHECKS)/mode_sdc_%.txt: $(VIEWS_DIR)/rem_top_%.sdc $(MODE_SDC_ODB) checks/mode_sdc.tcl
+	@mkdir -p $(@D)
+	@CHECK_ODB=$(MODE_SDC_ODB) CHECK_SDC=$< CHECK_MODE=$* CHECK_REPORT=$@.new TECH_TCL=build/flow/tech/tech.tcl \
+		timeout 600 $(OPENROAD) -no_init -no_splash -exit checks/mode_sdc.tcl > $(CHECKS)/mode_sdc_$*.log 2>&1; \
+		status=$$?; grep -v '^\[INFO' $(CHECKS)/mode_sdc_$*.log; \
+		if [ $$status -ne 0 ]; then rm -f $@.new; grep -q '^mode_sdc: FAIL' $(CHECKS)/mode_sdc_$*.log \
+			|| echo "mode_sdc: FAIL ($* session exit $$status)"; exit 1; fi; \
+		mv -f $@.new $@
+
 # The RTL against the final netlist, each flop compared in the RTL's phase
 RTL_EQUIV_NETLIST ?= build/flow/final.v
 RTL_EQUIV_LIBS ?= build/flow/tech/lib

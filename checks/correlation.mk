@@ -60,8 +60,9 @@ rc-fit: $(CORRELATION)/rc_nets.txt checks/rc_fit.py
 $(RC_TABLE):
 	@echo "$@ does not exist: fit it first with make rc-fit RC_RUN=N"; exit 1
 
-# stage delay with the table's estimates against extraction, all on the
-# routed netlist, which the detailed router keeps from global route
+# Wire delay with the placement and clock-tree estimate against extraction,
+# both on the routed netlist, judged; the global-route estimate (on its own
+# database, whose netlist the detailed router keeps) and stage delays beside it
 $(CORRELATION)/delay_estimated.txt: $(CORRELATION)/rc_nets.txt $(FLOW_ESTIMATES) checks/wire_delay.tcl
 	$(call correlation_session,CHECK_ODB=$(CORRELATION_ODB) CHECK_PARASITICS=estimated CHECK_RC_TABLE=$(RC_TABLE) \
 		CHECK_NETS=$(CORRELATION)/rc_nets.txt CHECK_DELAYS=$@,checks/wire_delay.tcl,$(CORRELATION)/delay_estimated.log)
@@ -78,7 +79,8 @@ wire-delay: $(CORRELATION)/delay_estimated.txt $(CORRELATION)/delay_global_route
 		$(CORRELATION)/delay_extracted.txt checks/wire_delay.py
 	$(PYTHON_EXE) checks/wire_delay.py --estimated $(CORRELATION)/delay_estimated.txt \
 		--global-route $(CORRELATION)/delay_global_route.txt --extracted $(CORRELATION)/delay_extracted.txt \
-		--table $(RC_TABLE) --tech build/flow/tech/tech.tcl --report $(CORRELATION)/wire_delay.txt
+		--nets $(CORRELATION)/rc_nets.txt --table $(RC_TABLE) --tech build/flow/tech/tech.tcl \
+		--report $(CORRELATION)/wire_delay.txt
 
 # Endpoint slack by stage and mode. The clock-tree and routed stages are timed
 # in both modes, placement and global route in func for the margins only. Each

@@ -35,24 +35,20 @@ proc read_mode_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::sdc_path
     set_propagated_clock [all_clocks]
-    release_test_mode
+    record_port_cases
 }
 
-# In shift mode the SDC holds test_mode at 1. OpenSTA then passes no clock edge
-# through a clock gate whose SE is constant, which leaves the 25,706 registers
-# behind the gates untimed (run 6), so the case is lifted here. Both stages are
-# timed the same way, and the reset bypasses then count both ways. The SDC's
-# own cases on input ports are kept for the slack file: the check accepts an
-# untimed gate test-enable pin only when both modes' SDCs hold test_mode, and
-# a func endpoint missing in shift only when the shift SDC holds its port.
-proc release_test_mode {} {
+# The cases that the mode's SDC sets on input ports, for the slack file: the
+# check accepts an untimed clock-gate test-enable pin only where the mode's SDC
+# holds test_mode and another mode times the pin, and a func endpoint missing
+# in shift only when the shift SDC holds its port.
+proc record_port_cases {} {
     set ::port_cases {}
     foreach port [get_ports *] {
         if {[get_property $port direction] ni {input inout}} continue
         set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
         if {$value ne "X"} { lappend ::port_cases [get_full_name $port] $value }
     }
-    if {$::mode eq "shift"} { unset_case_analysis [get_ports test_mode] }
 }
 
 # Parasitics before the SDC, whose port budgets count from the clock arrival
@@ -63,7 +59,7 @@ switch $stage {
         set_estimates
         estimate_parasitics -placement
         read_sdc $sdc_path
-        release_test_mode
+        record_port_cases
     }
     cts - estimate {
         set_estimates

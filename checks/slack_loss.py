@@ -254,12 +254,11 @@ def held_by_test_mode(name, mode, slacks, cases, cells):
     """How test_mode holds a pin that is untimed at both stages of a mode, or
     why it cannot be shown to: the pin must be a clock gate's test pin, driven
     only by the test_mode port through buffers and inverters, at both stages;
-    every mode's SDC must set a case on test_mode, and no other mode may time
-    the pin. Returns (True, description) or (False, reason)."""
-    for other in MODES:
-        for stage in ("cts", "routed"):
-            if cases[(stage, other)].get(TEST_MODE) not in ("0", "1"):
-                return False, f"{other} sets no case on {TEST_MODE} ({stage} slacks)"
+    the mode's SDC must set a case on test_mode, and another mode must time the
+    pin at both stages. Returns (True, description) or (False, reason)."""
+    for stage in ("cts", "routed"):
+        if cases[(stage, mode)].get(TEST_MODE) not in ("0", "1"):
+            return False, f"{mode} sets no case on {TEST_MODE} ({stage} slacks)"
     pin = name.rsplit("/", 1)[-1] if "/" in name else ""
     chains = set()
     for stage in ("cts", "routed"):
@@ -278,10 +277,12 @@ def held_by_test_mode(name, mode, slacks, cases, cells):
         if port != TEST_MODE:
             return False, f"driven by {port} ({stage})"
         chains.add(chain_text(kinds))
-    for other in MODES:
-        if other != mode and any(name in slacks[(stage, other)] for stage in ("cts", "routed")):
-            return False, f"an endpoint in {other}"
-    return True, f"{slacks[('cts', mode)][name].master:20} {TEST_MODE} through {' or '.join(sorted(chains))}"
+    timing = [other for other in MODES if other != mode and all(
+        isinstance(slacks[(stage, other)].get(name), Timing) for stage in ("cts", "routed"))]
+    if not timing:
+        return False, "timed in no other mode"
+    return True, (f"{slacks[('cts', mode)][name].master:20} {TEST_MODE} through {' or '.join(sorted(chains))}, "
+                  f"timed in {' and '.join(timing)}")
 
 
 def held_by_reset_port(name, mode, slacks, cases, dropped, cells):
@@ -367,7 +368,7 @@ def pin_state(name, mode, slacks, held, reset_held):
 
 def against_reference(mode, reference, slacks, held, reset_held, reset_others, top):
     """Endpoints of a mode against the reference mode. Only a pin held by
-    test_mode in one and no endpoint in the other, or compared in the reference
+    test_mode in one and compared in the other, or compared in the reference
     and held by a reset port in the mode, may differ."""
     names = {item: slacks[("cts", item)].keys() | slacks[("routed", item)].keys() for item in (reference, mode)}
     compared = {item: sum(pin_state(name, item, slacks, held, reset_held) == "compared" for name in names[item])
@@ -377,7 +378,7 @@ def against_reference(mode, reference, slacks, held, reset_held, reset_others, t
                                                           if pin_state(name, reference, slacks, held, reset_held)
                                                           != pin_state(name, mode, slacks, held, reset_held)}):
         states = {item: pin_state(name, item, slacks, held, reset_held) for item in (reference, mode)}
-        if sorted(states.values()) == sorted([f"held by {TEST_MODE}", "not an endpoint"]):
+        if sorted(states.values()) == sorted([f"held by {TEST_MODE}", "compared"]):
             allowed.append(name)
         elif states == {reference: "compared", mode: HELD_BY_RESET}:
             by_reset.append(name)
@@ -391,7 +392,7 @@ def against_reference(mode, reference, slacks, held, reset_held, reset_others, t
              f"    {HELD_BY_RESET:30} {len(reset_held[reference]):7d} {len(reset_held[mode]):7d}",
              f"    {'endpoints of this mode only':30} {len(names[reference] - names[mode]):7d} "
              f"{len(names[mode] - names[reference]):7d}",
-             f"    differences: {len(allowed)} pins held by {TEST_MODE} in one mode and no endpoint in the other,",
+             f"    differences: {len(allowed)} pins held by {TEST_MODE} in one mode and compared in the other,",
              f"    and {len(by_reset)} compared in {reference} and held by a reset port in {mode};",
              f"    other differences: {len(others)}"]
     for name, states in others[:max(top, 50)]:
@@ -418,7 +419,7 @@ def mode_lines(mode, before, routed, margin, top, macros, held, others, reset_he
         note = {"unloaded": "outputs without loads, no check",
                 "clock": "clock pins, no data check"}.get(kind, kind)
         lines.append(f"  untimed at both          {len(names)} ({note})")
-    lines.append(f"  held by {TEST_MODE}        {len(held)} (clock-gate test-enable pins, not endpoints)")
+    lines.append(f"  held by {TEST_MODE}        {len(held)} (clock-gate test-enable pins, timed in another mode)")
     if mode != MODES[0]:
         lines.append(f"  held by reset ports      {len(reset_held)} ({MODES[0]} endpoints, constant in {mode})")
     lines += [f"  untimed data pins        {len(others)} (no clock reaches them, not compared)",
@@ -450,13 +451,10 @@ def mode_lines(mode, before, routed, margin, top, macros, held, others, reset_he
                      f"{launch if same else math.nan:6.1f} {data if same else math.nan:6.1f} {capture:7.1f}  "
                      f"{origin(early, late)}{' [macro, estimate]' if on_macro(name, late, macros) else ''}")
     if held:
-        lines += ["", f"  Held constant by {TEST_MODE} in both signed-off modes, not endpoints: {len(held)}",
+        lines += ["", f"  Held constant by {TEST_MODE} in {mode}, timed in another mode: {len(held)}",
                   f"  Each is a clock gate's test-enable pin, driven only by the {TEST_MODE} port through",
-                  f"  buffers and inverters at both stages, and both SDCs set a case on {TEST_MODE}",
-                  "  (" + ", ".join(f"{item} {cases[('cts', item)][TEST_MODE]}" for item in MODES)
-                  + f"). This check lifts the case in {mode}, because OpenSTA passes no",
-                  "  clock edge through a gate whose test enable is constant, and no clock then",
-                  "  reaches these pins.",
+                  f"  buffers and inverters at both stages; the {mode} SDC sets a case on {TEST_MODE}",
+                  f"  ({cases[('cts', mode)][TEST_MODE]}), and another mode times the pin at both stages.",
                   f"    {'pin':58} {'master':20} driver cone"]
         lines += [f"    {name[-58:]:58} {text}" for name, text in sorted(held.items())]
     if reset_held:

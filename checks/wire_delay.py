@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Estimated against extracted stage delay of the nets longer than 20 um."""
+"""Estimated against extracted wire delay of the nets longer than 20 um.
+
+The target (within 10% for 90% of the nets) is judged on the wire delay from
+the driver to the load with the placement and clock-tree estimate, the
+estimate on which the flow's placement and clock-tree stages rest. A net is
+judged at its slowest load by extraction. Stage delays and the global-route
+estimate are reported beside it and judge nothing."""
 import argparse
 import collections
 import re
@@ -7,8 +13,9 @@ import sys
 
 import numpy
 
-EDGES = [0.0, 0.5, 0.8, 0.9, 0.95, 1.05, 1.1, 1.2, 1.5, numpy.inf]
+EDGES = [0.0, 0.5, 0.8, 0.9, 0.95, 1.05, 1.1, 1.2, 1.5, 2.0, numpy.inf]
 LENGTHS = [(20, 40), (40, 80), (80, 160), (160, numpy.inf)]
+LAYERS = [f"M{index}_um" for index in range(1, 10)]
 
 
 def fail(message):
@@ -17,9 +24,9 @@ def fail(message):
 
 
 def read_delays(path):
-    """{(net, load): (kind, length, stage delay, wire delay)} in ps. The stage
-    delay adds the driver's slowest arc to the wire delay, rising and falling
-    apart, and takes the worse."""
+    """{(net, load): (kind, length, stage delay, wire delay, driver cell)} in ps.
+    The stage delay adds the driver's slowest arc to the wire delay, rising and
+    falling apart, and takes the worse; the wire delay is the worse of the two."""
     loads = {}
     try:
         with open(path) as handle:
@@ -40,6 +47,33 @@ def read_delays(path):
     return loads
 
 
+def read_lengths(path):
+    """{net: (routed length, Steiner length)} in um from the RC fit's net list."""
+    lengths = {}
+    try:
+        with open(path) as handle:
+            header = handle.readline().lstrip("# ").split()
+            columns = {name: index for index, name in enumerate(header)}
+            needed = ["net", "steiner_h_um", "steiner_v_um"]
+            if any(name not in columns for name in needed) or not any(name in columns for name in LAYERS):
+                fail(f"{path}: header without net, layer lengths or Steiner lengths")
+            layers = [columns[name] for name in LAYERS if name in columns]
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.split()
+                if len(fields) != len(header):
+                    fail(f"{path}: unexpected line: {line.strip()}")
+                routed = sum(float(fields[index]) for index in layers)
+                steiner = float(fields[columns["steiner_h_um"]]) + float(fields[columns["steiner_v_um"]])
+                lengths[fields[columns["net"]]] = (routed, steiner)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    if not lengths:
+        fail(f"{path} holds no net")
+    return lengths
+
+
 def read_macros(tech_path):
     try:
         with open(tech_path) as handle:
@@ -52,36 +86,52 @@ def read_macros(tech_path):
     fail(f"{tech_path} names no macros")
 
 
-def per_net(loads, keys, column):
-    """A net's delay is the largest over its loads, in each view apart."""
-    delay = collections.defaultdict(float)
+def slowest_loads(extracted, keys):
+    """The load of each net with the largest extracted wire delay."""
+    worst = {}
     for key in keys:
-        delay[key[0]] = max(delay[key[0]], loads[key][column])
-    return delay
+        net = key[0]
+        if net not in worst or extracted[key][3] > extracted[worst[net]][3]:
+            worst[net] = key
+    return worst
 
 
-def compare(estimated, extracted, tolerance):
+def judged_wire(estimated, extracted, tolerance):
+    """Wire delay at each net's slowest load by extraction."""
     keys = sorted(estimated.keys() & extracted.keys())
-    result = {"keys": keys}
-    for column, name in ((2, "stage"), (3, "wire")):
-        load_ratio = numpy.array([estimated[key][column] / max(extracted[key][column], 1e-6) for key in keys])
-        net_estimated = per_net(estimated, keys, column)
-        net_extracted = per_net(extracted, keys, column)
-        nets = sorted(net_estimated)
-        net_ratio = numpy.array([net_estimated[net] / max(net_extracted[net], 1e-6) for net in nets])
-        result[name] = {"load_ratio": load_ratio, "nets": nets, "net_ratio": net_ratio,
-                        "net_estimated": net_estimated, "net_extracted": net_extracted,
-                        "net_share": float(numpy.mean(numpy.abs(net_ratio - 1) <= tolerance)),
-                        "load_share": float(numpy.mean(numpy.abs(load_ratio - 1) <= tolerance))}
-    return result
+    worst = slowest_loads(extracted, keys)
+    nets = sorted(worst)
+    est = numpy.array([estimated[worst[net]][3] for net in nets])
+    ext = numpy.array([extracted[worst[net]][3] for net in nets])
+    ratio = est / numpy.maximum(ext, 1e-6)
+    load_ratio = numpy.array([estimated[key][3] / max(extracted[key][3], 1e-6) for key in keys])
+    return {"nets": nets, "worst": worst, "estimated": est, "extracted": ext, "ratio": ratio,
+            "within": numpy.abs(ratio - 1) <= tolerance, "keys": keys,
+            "share": float(numpy.mean(numpy.abs(ratio - 1) <= tolerance)),
+            "load_share": float(numpy.mean(numpy.abs(load_ratio - 1) <= tolerance))}
+
+
+def stage_share(estimated, extracted, tolerance):
+    """Stage delay, a net's largest over its loads in each view."""
+    keys = estimated.keys() & extracted.keys()
+    est, ext = collections.defaultdict(float), collections.defaultdict(float)
+    for key in keys:
+        est[key[0]] = max(est[key[0]], estimated[key][2])
+        ext[key[0]] = max(ext[key[0]], extracted[key][2])
+    ratio = numpy.array([est[net] / max(ext[net], 1e-6) for net in est])
+    return float(numpy.mean(numpy.abs(ratio - 1) <= tolerance)), len(ratio)
+
+
+def percentiles(values, points=(5, 25, 50, 75, 95)):
+    return " ".join(f"{numpy.percentile(values, p):6.3f}" for p in points)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--estimated", required=True, help="placement estimate with the table")
+    parser.add_argument("--estimated", required=True, help="placement and clock-tree estimate, on which the target is judged")
     parser.add_argument("--extracted", required=True)
-    parser.add_argument("--global-route", required=True,
-                        help="global-route estimate with the table, on which the target is judged")
+    parser.add_argument("--global-route", required=True, help="global-route estimate, reported beside")
+    parser.add_argument("--nets", required=True, help="the RC fit's net list: routed and Steiner lengths")
     parser.add_argument("--table", required=True, help="RC table that the estimates used")
     parser.add_argument("--tech", required=True, help="the flow's technology set-up, which names the macros")
     parser.add_argument("--tolerance", type=float, default=0.10)
@@ -94,89 +144,100 @@ def main():
     unmatched = len(estimated.keys() ^ extracted.keys())
     if unmatched:
         fail(f"{unmatched} loads are in one file only")
-    result = compare(estimated, extracted, args.tolerance)
-    stage, wire = result["stage"], result["wire"]
-    lengths = {key[0]: estimated[key][1] for key in result["keys"]}
-    kinds = {key[0]: estimated[key][0] for key in result["keys"]}
+    lengths = read_lengths(args.nets)
     macros = read_macros(args.tech)
-    macro_driven = {key[0] for key in result["keys"] if estimated[key][4] in macros}
+    judged = judged_wire(estimated, extracted, args.tolerance)
+    nets, worst, ratio, within = judged["nets"], judged["worst"], judged["ratio"], judged["within"]
+    missing = [net for net in nets if net not in lengths]
+    if missing:
+        fail(f"{len(missing)} judged nets are not in {args.nets}, first {missing[0]}")
     tolerance = f"{100 * args.tolerance:.0f}%"
 
     with open(args.table) as handle:
         table_line = handle.readline().strip().lstrip("# ")
-    lines = ["Stage delay, estimated against extracted, nets longer than 20 um routed, SS",
-             f"Estimate: placement estimate with {args.table} ({table_line})",
-             "Stage delay of a load: the slowest arc of the net's driver plus the wire delay to",
-             "the load, worst of rise and fall. A net's delay is its largest over its loads,",
-             "taken in each view. Nets driven by a port have no driver arc and are left out.",
-             "The arcs of nets driven by an SRAM macro come from its typical-only view.",
+    kinds = numpy.array([estimated[worst[net]][0] for net in nets])
+    routed = numpy.array([lengths[net][0] for net in nets])
+    steiner = numpy.array([lengths[net][1] for net in nets])
+    length_ratio = steiner / numpy.maximum(routed, 1e-6)
+    from_macro = numpy.array([estimated[worst[net]][4] in macros for net in nets])
+
+    lines = ["Wire delay, estimated against extracted, nets longer than 20 um routed, SS",
+             f"Estimate: placement and clock-tree estimate (estimate_parasitics -placement) with the",
+             f"flow's values: {args.table} ({table_line}), signal nets at",
+             "its set_wire_rc -signal value, clock nets at M5's layer values (set_wire_rc -clock -layer M5).",
+             "Measure: the delay calculator's wire delay from the driver to the load, worse of rise",
+             "and fall, at each net's slowest load by extraction. Both views time the routed netlist.",
+             "Nets driven by a port are left out.",
              "",
-             f"{'':30} {'stage delay':>12} {'wire only':>10}",
-             f"{'nets':30} {len(stage['nets']):12d} {len(wire['nets']):10d}",
-             f"{'loads':30} {len(result['keys']):12d} {len(result['keys']):10d}",
-             f"{'nets within ' + tolerance:30} {100 * stage['net_share']:11.1f}% {100 * wire['net_share']:9.1f}%",
-             f"{'loads within ' + tolerance:30} {100 * stage['load_share']:11.1f}% {100 * wire['load_share']:9.1f}%",
-             f"{'extracted, median net':30} {numpy.median(list(stage['net_extracted'].values())):9.1f} ps "
-             f"{numpy.median(list(wire['net_extracted'].values())):7.1f} ps",
+             f"nets                             {len(nets)}",
+             f"loads                            {len(judged['keys'])}",
+             f"nets within {tolerance:4}                 {100 * judged['share']:.1f}% (target {100 * args.share:.0f}%)",
+             f"loads within {tolerance:4}                {100 * judged['load_share']:.1f}%",
+             f"extracted wire delay, median     {numpy.median(judged['extracted']):.2f} ps",
+             f"estimated wire delay, median     {numpy.median(judged['estimated']):.2f} ps",
              "",
              "estimated / extracted by net, percentiles",
-             f"  {'':12} " + " ".join(f"{p:>6}" for p in ("5", "25", "50", "75", "95")),
-             f"  {'stage delay':12} " + " ".join(f"{numpy.percentile(stage['net_ratio'], p):6.3f}"
-                                                for p in (5, 25, 50, 75, 95)),
-             f"  {'wire only':12} " + " ".join(f"{numpy.percentile(wire['net_ratio'], p):6.3f}"
-                                              for p in (5, 25, 50, 75, 95)),
+             "  " + " ".join(f"{p:>6}" for p in ("5", "25", "50", "75", "95")),
+             "  " + percentiles(ratio),
              "",
              f"  {'ratio':>17} {'nets':>7} {'share':>7}"]
     for low, high in zip(EDGES, EDGES[1:]):
-        count = int(((stage["net_ratio"] >= low) & (stage["net_ratio"] < high)).sum())
-        lines.append(f"  {low:7.2f} to {high:7.2f} {count:7d} {100.0 * count / len(stage['nets']):6.1f}%")
+        count = int(((ratio >= low) & (ratio < high)).sum())
+        lines.append(f"  {low:7.2f} to {high:7.2f} {count:7d} {100.0 * count / len(nets):6.1f}%")
 
-    net_length = numpy.array([lengths[net] for net in stage["nets"]])
-    net_kind = numpy.array([kinds[net] for net in stage["nets"]])
-    within = numpy.abs(stage["net_ratio"] - 1) <= args.tolerance
-    lines += ["", f"stage delay by routed length and kind", f"  {'':14} {'nets':>7} {'within':>7} {'median':>7}"]
-    groups = [(f"{low:g} to {high:g} um", (net_length > low) & (net_length <= high)) for low, high in LENGTHS]
-    groups += [(kind, net_kind == kind) for kind in ("signal", "clock")]
-    from_macro = numpy.array([net in macro_driven for net in stage["nets"]])
+    lines += ["", "by routed length, kind and driver",
+              f"  {'':16} {'nets':>7} {'within':>7} {'median':>7}"]
+    groups = [(f"{low:g} to {high:g} um", (routed > low) & (routed <= high)) for low, high in LENGTHS]
+    groups += [(f"{kind} nets", kinds == kind) for kind in ("signal", "clock")]
     groups += [("SRAM driver", from_macro), ("other driver", ~from_macro)]
     for name, mask in groups:
         if mask.any():
-            lines.append(f"  {name:14} {int(mask.sum()):7d} {100 * within[mask].mean():6.1f}% "
-                         f"{numpy.median(stage['net_ratio'][mask]):7.3f}")
+            lines.append(f"  {name:16} {int(mask.sum()):7d} {100 * within[mask].mean():6.1f}% "
+                         f"{numpy.median(ratio[mask]):7.3f}")
 
-    # The target is judged on the global-route estimate: the per-layer and
-    # per-via values of the table act only there, and it is the estimate on
-    # which detailed routing is started. The placement estimate above has one
-    # value per um and no layers, so its error is mostly the Steiner topology.
-    # The ECO stage after detailed routing changes a few nets, which the
-    # global-route database does not have; those loads are left out and counted.
+    # What the estimate cannot know: the placement estimate takes the Steiner
+    # length, the route is longer, and the wire delay grows faster than the
+    # length (the resistance and the capacitance behind it both grow).
+    close = numpy.abs(length_ratio - 1) <= 0.05
+    lines += ["", "Steiner length against routed length of the judged nets",
+              "  Steiner / routed, percentiles " + percentiles(length_ratio),
+              f"  nets routed within 5% of their Steiner length: {100 * close.mean():.1f}%",
+              f"  wire delay within {tolerance} where the route is within 5%: "
+              f"{100 * within[close].mean() if close.any() else float('nan'):.1f}% of {int(close.sum())} nets",
+              f"  wire delay within {tolerance} where it is not: "
+              f"{100 * within[~close].mean() if (~close).any() else float('nan'):.1f}% of {int((~close).sum())} nets"]
+
+    # beside the target, judging nothing
     global_delays = read_delays(args.global_route)
     shared = global_delays.keys() & extracted.keys()
     changed = len(global_delays.keys() ^ extracted.keys())
     if changed > 0.01 * len(extracted):
         fail(f"{changed} loads are in the global-route or extracted file only, over 1 % of {len(extracted)}")
-    routed = compare({key: global_delays[key] for key in shared}, {key: extracted[key] for key in shared},
-                     args.tolerance)
-    lines += ["", "Global-route estimate with the same table (the global-route database,",
-              "whose netlist the detailed router keeps), on which the target is judged;",
-              f"{changed} loads on nets that the ECO stage changed are left out:",
-              f"  nets within {tolerance}: stage delay {100 * routed['stage']['net_share']:.1f}%, "
-              f"wire only {100 * routed['wire']['net_share']:.1f}%; loads within {tolerance}: stage delay "
-              f"{100 * routed['stage']['load_share']:.1f}%"]
+    global_wire = judged_wire({key: global_delays[key] for key in shared}, {key: extracted[key] for key in shared},
+                              args.tolerance)
+    placement_stage, placement_nets = stage_share(estimated, extracted, args.tolerance)
+    global_stage, global_nets = stage_share({key: global_delays[key] for key in shared},
+                                            {key: extracted[key] for key in shared}, args.tolerance)
+    lines += ["", "Beside the target, judging nothing: nets within " + tolerance,
+              f"  wire delay, global-route estimate (7_grt.odb; {changed} loads that the",
+              f"    stages after detailed routing changed left out)         {100 * global_wire['share']:5.1f}% "
+              f"of {len(global_wire['nets'])}",
+              f"  stage delay (driver's slowest arc plus wire), placement    {100 * placement_stage:5.1f}% "
+              f"of {placement_nets}",
+              f"  stage delay, global-route estimate                         {100 * global_stage:5.1f}% "
+              f"of {global_nets}"]
 
-    order = numpy.argsort(stage["net_ratio"])
-    lines += ["", "lowest and highest stage delay ratios",
-              f"  {'net':40} {'um':>6} {'est ps':>7} {'ext ps':>7} {'ratio':>6}"]
+    order = numpy.argsort(ratio)
+    lines += ["", "lowest and highest ratios",
+              f"  {'net':40} {'routed':>7} {'steiner':>7} {'est ps':>7} {'ext ps':>7} {'ratio':>6}"]
     for index in list(order[:5]) + list(order[-5:]):
-        net = stage["nets"][index]
-        lines.append(f"  {net[:40]:40} {lengths[net]:6.1f} {stage['net_estimated'][net]:7.1f} "
-                     f"{stage['net_extracted'][net]:7.1f} {stage['net_ratio'][index]:6.3f}")
+        net = nets[index]
+        lines.append(f"  {net[:40]:40} {routed[index]:7.1f} {steiner[index]:7.1f} {judged['estimated'][index]:7.2f} "
+                     f"{judged['extracted'][index]:7.2f} {ratio[index]:6.3f}")
 
-    judged = routed["stage"]
-    passed = judged["net_share"] >= args.share
-    lines += ["", f"stage delay correlation, global-route estimate: {'pass' if passed else 'FAIL'} "
-              f"({100 * judged['net_share']:.1f}% of {len(judged['nets'])} nets within {tolerance}, "
-              f"target {100 * args.share:.0f}%; placement estimate {100 * stage['net_share']:.1f}%)"]
+    passed = judged["share"] >= args.share
+    lines += ["", f"wire delay correlation, placement and clock-tree estimate: {'pass' if passed else 'FAIL'} "
+              f"({100 * judged['share']:.1f}% of {len(nets)} nets within {tolerance}, target {100 * args.share:.0f}%)"]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -7,8 +7,14 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# test mode on: clock gates open, reset synchronizers bypassed
-set_case_analysis 1 [get_ports test_mode]
+# The tester holds test_mode high from before the first shift edge to after the
+# last: it opens the clock gates and bypasses the reset synchronizers. The SDC
+# leaves it free rather than holding it at 1, because OpenSTA passes no clock
+# edge through a clock gate whose test enable is constant, and the registers
+# behind the 64 gates would then have no clock in this mode. With test_mode
+# free, each gate passes its clock, the gates' enable checks and the paths from
+# the reset synchronizers through the bypass are timed, and both clocks reach
+# every register.
 # scan shift on: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
@@ -45,6 +51,11 @@ set_output_delay {*}$reg_outside -min 0 $reg_side_out
 # they would reach every flop's D pin through the synchronizer bypass, which a
 # shifting flop does not use.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
+# test_mode does not change during shift; bound its fanout to one core period.
+set_max_delay 904 -ignore_clock_latency -from [get_ports test_mode]
+# No hold check from test_mode, which is static while the clocks run
+set_false_path -hold -from [get_ports test_mode]
 
 # The two clocks are unrelated in shift too; chains never cross between them,
 # but the register handshake's synchronizers do. Bound those to one core period.

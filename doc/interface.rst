@@ -95,7 +95,8 @@ The handshake is four-phase on ``reg_clk``. ``reg_we``, ``reg_addr`` and
 host must hold them until ``reg_ack`` rises. ``reg_ack`` rises exactly four
 ``reg_clk`` cycles after that edge while the core is out of reset. ``reg_rdata`` is
 valid while ``reg_ack`` is high. ``reg_ack`` falls one cycle after ``reg_req`` is
-seen low, and the next request may start in the cycle after that.
+seen low, and the next request may start in the cycle after that. ``reg_clk``
+may stop while no access is in progress.
 
 The core performs the access at one ``clk`` edge, the fourth after the
 ``reg_clk`` edge that follows the sampling edge, or the fifth when the request

@@ -273,7 +273,7 @@ At most eight descriptors may be live in any aligned group of four subcarriers
 before ``4g+3`` and ends at or after ``4g``. Descriptors are taken in sorted order.
 One whose group arrives while eight earlier descriptors are live in that group is
 dropped whole: it covers nothing and takes no RE, ``ERROR.no_slot`` is set and
-``REJECT_COUNT`` counts it.
+``REJECT_COUNT`` counts it. A dropped descriptor is not live in any group.
 
 Credits and stream flow
 -----------------------
@@ -353,8 +353,10 @@ unmapped address return zero and writes to it are ignored, but still acknowledge
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 a fill bank is open, bits 2:1 bank 1 and bank 0 hold a closed symbol,
-       bit 3 the sweep is running
+     - bit 0 a bank can take descriptors (empty or partly filled), bits 2:1
+       bank 1 and bank 0 hold a symbol, from the last flag that closes it until
+       the bank is released, bit 3 the sweep is running, from a symbol's first
+       group until its last group is decided, before its last beats have left
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -382,7 +384,8 @@ unmapped address return zero and writes to it are ignored, but still acknowledge
      - RW
      - 32 bits, no function
 
-All registers are in the ``clk`` domain and are cleared by the core reset.
+Bits that the table does not list read as zero. All registers are in the
+``clk`` domain and are cleared by the core reset.
 
 Resets
 ------
@@ -391,7 +394,8 @@ Each domain has one active-low reset. Both edges of each reset are synchronized
 into each clock that uses it by a plain two-flop synchronizer, and the logic behind
 it takes reset synchronously. Assertion therefore reaches the logic two to three
 cycles after the pin. A reset pulse must last at least four ``reg_clk`` cycles
-(40 ns). In ``test_mode`` each synchronizer is bypassed by its pin.
+(40 ns). Between two pulses the pin must stay high for at least as long. In
+``test_mode`` each synchronizer is bypassed by its pin.
 
 .. list-table::
    :header-rows: 1
