@@ -64,7 +64,10 @@ set bounded 0
 set open_names {}
 foreach name $listed(unconstrained) {
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port ne ""} { set pin [sta::get_port_pin $port] }
+    }
     set path "NULL"
     if {$pin ne ""} {
         sta::worst_slack_cmd max

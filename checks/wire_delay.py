@@ -47,17 +47,40 @@ def read_delays(path):
     return loads
 
 
+def read_table_rc(path):
+    """The placement estimate's values per um from the RC table: (R in ohm, C in
+    fF) for signal nets (set_wire_rc -signal) and for clock nets, which the flow
+    estimates with M5's layer values (set_wire_rc -clock -layer M5)."""
+    signal = m5 = None
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", line)
+                if match:
+                    signal = (1e3 * float(match[1]), float(match[2]))
+                match = re.match(r"set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)", line)
+                if match:
+                    m5 = (1e3 * float(match[1]), float(match[2]))
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    if signal is None or m5 is None:
+        fail(f"{path} sets no set_wire_rc -signal or no M5 layer values")
+    return {"signal": signal, "clock": m5}
+
+
 def read_lengths(path):
-    """{net: (routed length, Steiner length)} in um from the RC fit's net list."""
+    """{net: (routed length, Steiner length, pins, share of the route on M4
+    and above, extracted R in ohm, extracted C in fF)} from the RC fit's net list."""
     lengths = {}
     try:
         with open(path) as handle:
             header = handle.readline().lstrip("# ").split()
             columns = {name: index for index, name in enumerate(header)}
-            needed = ["net", "steiner_h_um", "steiner_v_um"]
+            needed = ["net", "pins", "steiner_h_um", "steiner_v_um", "cap_ff", "res_ohm"]
             if any(name not in columns for name in needed) or not any(name in columns for name in LAYERS):
                 fail(f"{path}: header without net, layer lengths or Steiner lengths")
             layers = [columns[name] for name in LAYERS if name in columns]
+            upper = [columns[name] for name in LAYERS[3:] if name in columns]
             for line in handle:
                 if line.startswith("#") or not line.strip():
                     continue
@@ -66,7 +89,10 @@ def read_lengths(path):
                     fail(f"{path}: unexpected line: {line.strip()}")
                 routed = sum(float(fields[index]) for index in layers)
                 steiner = float(fields[columns["steiner_h_um"]]) + float(fields[columns["steiner_v_um"]])
-                lengths[fields[columns["net"]]] = (routed, steiner)
+                high = sum(float(fields[index]) for index in upper)
+                lengths[fields[columns["net"]]] = (routed, steiner, int(fields[columns["pins"]]),
+                                                   high / max(routed, 1e-9), float(fields[columns["res_ohm"]]),
+                                                   float(fields[columns["cap_ff"]]))
     except (OSError, ValueError) as error:
         fail(str(error))
     if not lengths:
@@ -206,6 +232,34 @@ def main():
               f"{100 * within[close].mean() if close.any() else float('nan'):.1f}% of {int(close.sum())} nets",
               f"  wire delay within {tolerance} where it is not: "
               f"{100 * within[~close].mean() if (~close).any() else float('nan'):.1f}% of {int((~close).sum())} nets"]
+
+    # Where the error comes from. Scaling each net's estimate by the ratio of
+    # its extracted total resistance and capacitance to the estimate's totals
+    # (value per um times Steiner length) removes the error of the values per
+    # um and of the length; what is left is how R and C are spread along the
+    # routed tree against the Steiner tree.
+    table_rc = read_table_rc(args.table)
+    pins = numpy.array([lengths[net][2] for net in nets])
+    high = numpy.array([lengths[net][3] for net in nets])
+    scale = numpy.array([lengths[net][4] / max(table_rc[kind][0] * lengths[net][1], 1e-9)
+                         * lengths[net][5] / max(table_rc[kind][1] * lengths[net][1], 1e-9)
+                         for net, kind in zip(nets, kinds)])
+    scaled = ratio * scale
+    scaled_within = numpy.abs(scaled - 1) <= args.tolerance
+    lines += ["", "Where the error comes from",
+              f"  each net's estimate scaled to its extracted total R and C: {100 * scaled_within.mean():.1f}% within "
+              f"{tolerance}, percentiles " + percentiles(scaled),
+              f"  {'':30} {'nets':>7} {'within':>7} {'median':>7} {'scaled':>7}"]
+    groups = [(name, (pins >= low) & (pins <= top))
+              for name, low, top in (("2 pins", 2, 2), ("3 or 4 pins", 3, 4), ("5 to 8 pins", 5, 8),
+                                     ("9 pins or more", 9, 10 ** 6))]
+    groups += [(f"{name} of route on M4 and up", (high >= low) & (high < top))
+               for name, low, top in (("under 25%", 0, 0.25), ("25 to 50%", 0.25, 0.5), ("50 to 75%", 0.5, 0.75),
+                                      ("75% or more", 0.75, 1.01))]
+    for name, mask in groups:
+        if mask.any():
+            lines.append(f"  {name:30} {int(mask.sum()):7d} {100 * within[mask].mean():6.1f}% "
+                         f"{numpy.median(ratio[mask]):7.3f} {100 * scaled_within[mask].mean():6.1f}%")
 
     # beside the target, judging nothing
     global_delays = read_delays(args.global_route)

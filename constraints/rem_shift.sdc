@@ -52,8 +52,9 @@ set_output_delay {*}$reg_outside -min 0 $reg_side_out
 # shifting flop does not use.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
-# test_mode does not change during shift; bound its fanout to one core period.
-set_max_delay 904 -ignore_clock_latency -from [get_ports test_mode]
+# test_mode is set at least one shift period before the first shift edge and
+# held while the clocks run; bound its fanout to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
 # No hold check from test_mode, which is static while the clocks run
 set_false_path -hold -from [get_ports test_mode]
 
