@@ -112,7 +112,8 @@ proc driver_cone {pin} {
     while {[llength $queue]} {
         set queue [lassign $queue load]
         set net [get_nets -quiet -of_objects $load]
-        if {$net eq ""} {
+        # a pin without a net reads as NULL
+        if {$net eq "" || $net eq "NULL"} {
             lappend cone "undriven:[get_full_name $load]"
             continue
         }
@@ -200,12 +201,15 @@ foreach pin $endpoints {
 
 # Func endpoints that are not endpoints here, each with the logic value that
 # OpenSTA gives the pin and its driver cone; missing marks a pin that this
-# database lacks.
+# database lacks. Then the endpoints here that func does not have, each with
+# its master and driver cone.
 if {[info exists ::env(CHECK_FUNC_SLACKS)]} {
+    set func_names {}
     set handle [open $::env(CHECK_FUNC_SLACKS)]
     while {[gets $handle line] >= 0} {
         if {[string index $line 0] eq "#" || [string trim $line] eq ""} continue
         set name [lindex [split $line] 0]
+        dict set func_names $name 1
         if {[dict exists $endpoint_names $name]} continue
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} {
@@ -216,6 +220,12 @@ if {[info exists ::env(CHECK_FUNC_SLACKS)]} {
         puts $out "$name dropped $master [sta::pin_sim_logic_value $pin] [driver_cone $pin]"
     }
     close $handle
+    foreach pin $endpoints {
+        set name [get_full_name $pin]
+        if {[dict exists $func_names $name]} continue
+        set master [expr {[$pin is_top_level_port] ? "-" : [get_property [$pin instance] ref_name]}]
+        puts $out "$name added $master [driver_cone $pin]"
+    }
 }
 close $out
 puts "endpoint_slack: $timed timed endpoints of [llength $endpoints] ($stage, $mode)"

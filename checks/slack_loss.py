@@ -23,6 +23,7 @@ HELD_BY_RESET = "held by a reset port"
 Timing = collections.namedtuple("Timing", "slack arrival required start_arrival startpoint changes")
 Untimed = collections.namedtuple("Untimed", "kind master cone")
 Dropped = collections.namedtuple("Dropped", "master value cone")
+Added = collections.namedtuple("Added", "master cone")
 CONE_ITEM = r"cell:[^:]+:[^:]+|(port|undriven):.+|more"
 
 
@@ -33,11 +34,12 @@ def fail(message):
 
 def read_slacks(path):
     """{endpoint: Timing or Untimed}, the case values that the session's SDC
-    set on ports, and {pin: Dropped} for the func endpoints that the session
-    does not time"""
+    set on ports, {pin: Dropped} for the func endpoints that the session
+    does not time, and {pin: Added} for its endpoints that func does not have"""
     endpoints = {}
     cases = {}
     dropped = {}
+    added = {}
     try:
         with open(path) as handle:
             for line in handle:
@@ -57,6 +59,9 @@ def read_slacks(path):
                 elif len(fields) == 5 and fields[1] == "dropped" and (fields[4] == "missing" or all(
                         re.fullmatch(CONE_ITEM, item) for item in fields[4].split(","))):
                     dropped[fields[0]] = Dropped(fields[2], fields[3], tuple(fields[4].split(",")))
+                elif len(fields) == 4 and fields[1] == "added" and all(
+                        re.fullmatch(CONE_ITEM, item) for item in fields[3].split(",")):
+                    added[fields[0]] = Added(fields[2], tuple(fields[3].split(",")))
                 elif len(fields) == 7:
                     changes = {} if fields[6] == "-" else dict(item.rsplit(":", 1) for item in fields[6].split(","))
                     endpoints[fields[0]] = Timing(*(float(value) for value in fields[1:5]), fields[5], changes)
@@ -68,7 +73,9 @@ def read_slacks(path):
         fail(f"{path} holds no timed endpoint")
     if dropped.keys() & endpoints.keys():
         fail(f"{path} writes {min(dropped.keys() & endpoints.keys())} both as an endpoint and as dropped")
-    return endpoints, cases, dropped
+    if added.keys() - endpoints.keys():
+        fail(f"{path} writes {min(added.keys() - endpoints.keys())} as added but not as an endpoint")
+    return endpoints, cases, dropped, added
 
 
 def flow_margins(makefile):
@@ -214,11 +221,12 @@ def gate_function(cell):
     return None
 
 
-def cone_masters(slacks, dropped):
+def cone_masters(slacks, dropped, added):
     masters = set()
     records = [record for endpoints in slacks.values() for record in endpoints.values()
                if isinstance(record, Untimed) and record.kind == "data"]
     records += [record for pins in dropped.values() for record in pins.values()]
+    records += [record for pins in added.values() for record in pins.values()]
     for record in records:
         masters.add(record.master)
         masters.update(item.rsplit(":", 1)[1] for item in record.cone if item.startswith("cell:"))
@@ -283,6 +291,40 @@ def held_by_test_mode(name, mode, slacks, cases, cells):
         return False, "timed in no other mode"
     return True, (f"{slacks[('cts', mode)][name].master:20} {TEST_MODE} through {' or '.join(sorted(chains))}, "
                   f"timed in {' and '.join(timing)}")
+
+
+def held_in_reference(name, reference, mode, slacks, cases, added, cells):
+    """How test_mode holds, in the reference mode, a pin that is no endpoint
+    there and compared in the mode, or why it cannot be shown to: at both
+    stages the pin must be compared in the mode and written there as added, a
+    clock gate's test pin driven only by the test_mode port through buffers
+    and inverters, and the reference mode's SDC must set a case on test_mode.
+    Returns (True, description) or (False, reason)."""
+    chains = set()
+    for stage in ("cts", "routed"):
+        if cases[(stage, reference)].get(TEST_MODE) not in ("0", "1"):
+            return False, f"{reference} sets no case on {TEST_MODE} ({stage} slacks)"
+        if name in slacks[(stage, reference)]:
+            return False, f"an endpoint in {reference} ({stage})"
+        if not isinstance(slacks[(stage, mode)].get(name), Timing):
+            return False, f"not compared in {mode} ({stage})"
+        record = added[(stage, mode)].get(name)
+        if record is None:
+            return False, f"not written as added in {mode} ({stage})"
+        pin = name.rsplit("/", 1)[-1] if "/" in name else ""
+        cell = cells.get(record.master)
+        if cell is None:
+            return False, f"{record.master} is not in the Liberty"
+        if not (cell["gate"] and cell["pins"].get(pin, {}).get("clock_gate_test_pin") == "true"):
+            return False, f"not a clock-gate test pin ({record.master}/{pin or 'port'})"
+        chain, reason = buffer_chain(record.cone, cells)
+        if chain is None:
+            return False, f"{reason} ({stage})"
+        port, kinds = chain
+        if port != TEST_MODE:
+            return False, f"driven by {port} ({stage})"
+        chains.add(chain_text(kinds))
+    return True, f"{TEST_MODE} {cases[('cts', reference)][TEST_MODE]} through {' or '.join(sorted(chains))}"
 
 
 def held_by_reset_port(name, mode, slacks, cases, dropped, cells):
@@ -366,9 +408,10 @@ def pin_state(name, mode, slacks, held, reset_held):
     return "timed at one stage only"
 
 
-def against_reference(mode, reference, slacks, held, reset_held, reset_others, top):
+def against_reference(mode, reference, slacks, held, reset_held, reset_others, cases, added, cells, top):
     """Endpoints of a mode against the reference mode. Only a pin held by
-    test_mode in one and compared in the other, or compared in the reference
+    test_mode in one and compared in the other (held and no endpoint in the
+    reference, shown from the mode's driver cone), or compared in the reference
     and held by a reset port in the mode, may differ."""
     names = {item: slacks[("cts", item)].keys() | slacks[("routed", item)].keys() for item in (reference, mode)}
     compared = {item: sum(pin_state(name, item, slacks, held, reset_held) == "compared" for name in names[item])
@@ -379,6 +422,9 @@ def against_reference(mode, reference, slacks, held, reset_held, reset_others, t
                                                           != pin_state(name, mode, slacks, held, reset_held)}):
         states = {item: pin_state(name, item, slacks, held, reset_held) for item in (reference, mode)}
         if sorted(states.values()) == sorted([f"held by {TEST_MODE}", "compared"]):
+            allowed.append(name)
+        elif states == {reference: "not an endpoint", mode: "compared"} and held_in_reference(
+                name, reference, mode, slacks, cases, added, cells)[0]:
             allowed.append(name)
         elif states == {reference: "compared", mode: HELD_BY_RESET}:
             by_reset.append(name)
@@ -400,6 +446,8 @@ def against_reference(mode, reference, slacks, held, reset_held, reset_others, t
                                       if states[item] == "compared" else "") for item in states}
         if name in reset_others[mode]:
             text[mode] += f", not held: {reset_others[mode][name]}"
+        if states == {reference: "not an endpoint", mode: "compared"}:
+            text[reference] += f", not held: {held_in_reference(name, reference, mode, slacks, cases, added, cells)[1]}"
         lines.append(f"    {name[-58:]:58} {reference} {text[reference]}, {mode} {text[mode]}")
     if len(others) > max(top, 50):
         lines.append(f"    and {len(others) - max(top, 50)} more")
@@ -566,12 +614,13 @@ def main():
     slacks = {}
     cases = {}
     dropped = {}
+    added = {}
     for item in args.slacks:
         match = re.fullmatch(r"(\w+):(\w+)=(.+)", item)
         if not match:
             fail(f"--slacks {item}: expected STAGE:MODE=PATH")
         key = (match[1], match[2])
-        slacks[key], cases[key], dropped[key] = read_slacks(match[3])
+        slacks[key], cases[key], dropped[key], added[key] = read_slacks(match[3])
     margins = flow_margins(args.flow_makefile)
     macros = read_macros(args.cells, args.tech)
     if not macros:
@@ -582,7 +631,8 @@ def main():
             fail(f"no clock-tree and routed slacks for {mode}")
     compared_stages = [key for key in slacks if key[0] in ("cts", "routed")]
     cells = read_liberty(args.tech, cone_masters({key: slacks[key] for key in compared_stages},
-                                                 {key: dropped[key] for key in compared_stages}))
+                                                 {key: dropped[key] for key in compared_stages},
+                                                 {key: added[key] for key in compared_stages}))
     held, others, reset_held, reset_others = {}, {}, {}, {}
     for mode in MODES:
         held[mode], others[mode] = held_pins(mode, slacks, cases, cells)
@@ -594,7 +644,8 @@ def main():
              ""]
     verdicts = {}
     for mode in MODES:
-        difference = (against_reference(mode, MODES[0], slacks, held, reset_held, reset_others, args.top)
+        difference = (against_reference(mode, MODES[0], slacks, held, reset_held, reset_others, cases, added, cells,
+                                        args.top)
                       if mode != MODES[0] else None)
         mode_text, verdicts[mode] = mode_lines(mode, slacks[("cts", mode)], slacks[("routed", mode)], margin, args.top,
                                                macros, held[mode], others[mode], reset_held[mode], difference, cases)
