@@ -24,7 +24,9 @@ Timing = collections.namedtuple("Timing", "slack arrival required start_arrival 
 Untimed = collections.namedtuple("Untimed", "kind master cone")
 Dropped = collections.namedtuple("Dropped", "master value cone")
 Added = collections.namedtuple("Added", "master cone")
-CONE_ITEM = r"cell:[^:]+:[^:]+|(port|undriven):.+|more"
+# An instance name may hold a colon (Yosys names some after their source line);
+# a master never does.
+CONE_ITEM = r"cell:.+:[^:]+|(port|undriven):.+|more"
 
 
 def fail(message):
