@@ -409,3 +409,62 @@ hold slack at FF where the stage times it, area is standard-cell area.
      - 0 router violations
      - 65,840
      - 11,155
+   * - 36
+     - ca47dc8, clean checkout, new machine
+     - release 1.1.3: the flow to GDS (runs/r36_release_flow.rst); other
+       database files than run 33's from global placement on, every recorded
+       figure equal
+     - +22.6
+     - 0
+     - +8.0
+     - 0
+     - 0 router violations
+     - 65,840
+     - 11,155
+   * - 37
+     - 641f1d7, run 36's build
+     - sign-off with ``test_mode`` free in shift and bounded to 904 ps
+       (runs/r37_signoff.rst): SIGNOFF FAIL, shift setup -51.2 ps at SS on
+       ``test_mode``'s fanout
+     - +23.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 65,840
+     - 11,155
+   * - 38
+     - d5a659c, run 36's build
+     - sign-off with ``test_mode`` bounded to 10 ns (runs/r37_signoff.rst):
+       SIGNOFF OPEN, open rtl (``tool:``); own slack-loss check also counts
+       the 64 clock-gate test pins as mode differences
+     - +23.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 65,840
+     - 11,155
+   * - 39
+     - a5ff83e, run 36's build
+     - release 1.1.3: whole sign-off (runs/r39_signoff.rst): SIGNOFF OPEN, open rtl
+       (``tool:``); hold +8.0 ps; 162.92 mW; shift times every register
+     - +23.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 65,840
+     - 11,155
+   * - 40
+     - 0224083, run 36's build
+     - release 1.1.3: own checks (``make checks``, runs/r39_signoff.rst):
+       slack-loss check 3 endpoints over 60 ps in each mode, wire delay
+       22.0 % against 90 %, every other check passes
+     - +23.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 65,840
+     - 11,155
